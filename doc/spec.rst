@@ -1,0 +1,417 @@
+Sausalito-XCDR specification
+============================
+
+Sausalito-XCDR (level and top module ``xcdr``) is one client-quad block of
+the OTN storage-extension mapper. It serves four 16GFC ports or two 32GFC
+ports on one time-sliced pipeline. In M16 it terminates the (2112,2080)
+Fire-code FEC of each port. In both modes it transcodes the client stream
+into 513b superblocks and gears them onto a 128-bit line bus, and on
+egress it does the reverse and regenerates scrambling and FEC parity. The
+mapper carries four of these blocks.
+
+The block is one flat ASAP7 layout at 1062.5 MHz with about 50,000 placed
+instances and seven ``fakeregfile_128x64`` macros. Ports, bus formats and
+registers are in the interface document (Sausalito-XCDR interface). This
+document covers how the block works inside and why.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - M16
+     - M32
+   * - core clock
+     - ``clk_fc16``, 850.0 MHz, 1176.47 ps
+     - ``clk_fc32``, 1062.5 MHz, 941.18 ps
+   * - calendar
+     - 4 slots, one per port
+     - 10 slots, ports 0 and 1 alternate
+   * - client unit
+     - one 66-bit word per slot
+     - one 257b block in four of a port's five slots
+   * - superblock
+     - eight 66b blocks, one per 8 cycles
+     - two 257b blocks, one per 10 cycles
+   * - superblock rate
+     - 106.25 M/s
+     - 106.25 M/s
+
+Both modes carry 106.25 M superblocks/s, 54.5 Gb/s. The line bus moves 128
+bits at 625 MHz (80 Gb/s), so a 65-word frame of 16 superblocks loads it
+to 69%. A frame lasts 602 ns in M16 and 301 ns in M32, which bounds the
+egress realignment after a flush.
+
+A Fire codeword is 2112 bits, 32 client words. A port gets a word every
+four cycles, so a codeword takes 128 cycles. Unless the slip offset is
+zero a codeword spans 33 words, and its last bit arrives 128 cycles after
+its first.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - use
+   * - ``clk_fc16``, ``clk_fc32``
+     - client reference synthesizer, related
+     - core clock through ``ck_mux``
+   * - ``clk_odu``
+     - OTN line synthesizer, asynchronous
+     - line side, ``cfg``, ``mode_ctl``
+   * - ``scan_clk``
+     - tester
+     - every flop in shift, through the DFT muxes
+
+The core tree starts at ``ck_mux``. Each client clock has a two-flop
+synchronizer for the select and a falling-edge enable flop, each enable
+waiting for the other leg's to fall, and the two gated legs meet in one
+AO22 so that rising and falling edges pass the same gate. A DFT mux follows
+(``scan_mode`` selects ``scan_clk``). Behind it a small ungated branch
+carries the gate-enable synchronizer, the reset synchronizers and the core
+side of the ``mode_ctl`` and count handshakes. Then comes the root clock
+gate, and behind it the unit gates, which are cloned at the leaves of the
+tree. The Fire units (``ig_lock``, ``ig_syn``, ``ig_cwb``, ``ig_trap``,
+``ig_corr``, ``eg_fenc``) share a gate that is closed in M32. ``clk_odu``
+has its own DFT mux and no gate.
+
+The root gate is open while any port is enabled, for 64 cycles after the
+last port is disabled (so the port can be flushed), while a mode change or
+restart runs, while a count copy is pending, while the core reset is
+asserted and while ``scan_mode`` is high.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Insertion is measured from the clock pin at SS with the mux and gates
+included. The client PCS bank's tree is 350 ps, and both blocks are timed
+to the pin clocks, so we aim for 350 ps from below and treat 300 ps as the
+floor of the window (see Port timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ps at SS
+   * - pin to ``ck_mux`` and AO22
+     - 40
+   * - DFT mux
+     - 40
+   * - root gate
+     - 40
+   * - trunk, three stages with wire on M5 and up
+     - 130
+   * - leaf gate or leaf buffer
+     - 45
+   * - total
+     - 295
+
+The clock path uses SLVT cells and the macros' clock pins hang on the
+register tree. Skew is at most 80 ps per clock in m16 and m32.
+
+Units
+-----
+
+The core runs on the selected client clock. One pipeline is time-sliced
+over the ports: in each cycle every stage works on the port of its slot,
+and per-port state is held in arrays indexed by that port.
+
+Ingress
+~~~~~~~
+
+1. ``ig_in`` registers ``cl_rx_*`` at the west edge and tracks the
+   calendar. In M16 it passes each port word on. In M32 it assembles the
+   four words of a 257b block.
+2. ``ig_lock`` (M16) applies the bit slip with a 132-to-66 barrel shifter
+   over the previous and current word of the port. While the port is not
+   locked it runs a sliding syndrome over the raw words,
+   ``s' = s x^66 + w_new + w_old x^2112 mod g``, and compares it with the
+   constant syndrome of PN-2112. ``w_old`` is the word 32 words back, read
+   from the codeword buffer, whose read port the port does not use while
+   it hunts. Once locked it removes PN-2112 from each aligned word with a
+   32-entry constant table indexed by the word number.
+3. ``ig_syn`` keeps the 32-bit syndrome of each port's current codeword.
+4. ``ig_cwb`` writes each aligned word into the codeword buffer. An entry
+   holds two words across the three macros (132 of 192 bits, written under
+   a bit mask), and each port owns a ring of 64 words, two codewords.
+5. ``ig_trap``, one per port, takes a finished nonzero syndrome and tests
+   ``TRAP_PAR`` burst positions per cycle in a one-cycle loop: test the
+   positions, stop at the first trap, advance the syndrome by
+   ``x^TRAP_PAR``. It returns the position and the 11-bit pattern, or
+   uncorrectable after ``2112 / TRAP_PAR`` cycles.
+6. ``ig_corr`` reads the codeword back one word per port slot, applies the
+   burst (at most two words), drops the parity and restores 66b blocks. The
+   blocks of an uncorrectable codeword get sync header 00.
+7. ``ig_dscr`` descrambles with 1 + x^39 + x^58 and a 58-bit history per
+   port, over the 64-bit payload in M16 and the 256-bit payload of a 257b
+   block in M32.
+8. ``ig_xcode`` collects eight 66b blocks or two 257b blocks of a port
+   (the 257b blocks are first decoded to 66b blocks) and codes one 513b
+   superblock.
+9. ``ig_gear`` places each superblock in the port's line frame. Superblock
+   ``k`` of a frame starts at bit ``k`` of a word, so the shift is at most
+   15 bits. A superblock makes five queue writes. The partly filled last
+   word is written under the mask as soon as the superblock is complete
+   and finished by the next superblock's first write, so no bit waits for
+   the following superblock.
+10. ``ig_fifo`` holds four 32-word queues, one per port, in two macros
+    written on the core clock and read on ``clk_odu``. The address gives
+    the tag, Gray pointers cross in two-flop synchronizers, and the frame
+    mark sits in a 128-bit flop sidecar.
+11. ``ln_tx`` (``clk_odu``) serves the non-empty queues and the response
+    queue in turn. Its output registers at the east edge hold while
+    ``ln_tx_ready`` is low.
+
+Egress
+~~~~~~
+
+1. ``ln_rx`` (``clk_odu``) registers ``ln_rx_*``, writes port words into
+   the egress queues and passes tag 7 to ``cfg``. It computes the ready
+   bits from each queue's room and the words in flight.
+2. ``eg_fifo`` holds four 32-word queues in two macros written on
+   ``clk_odu`` and read on the core clock.
+3. ``eg_ungear`` rebuilds each port's superblocks from its line frames,
+   aligned by the frame mark, and holds one complete superblock per port
+   for ``eg_xcode``.
+4. ``eg_xcode`` runs the egress calendar. It takes a port's next
+   superblock when the previous one is used up and turns it into eight 66b
+   blocks (M16) or two 257b blocks (M32), one unit per slot of the port. A
+   missing superblock is replaced by idle blocks and counted.
+5. ``eg_scr`` scrambles the payloads with 1 + x^39 + x^58.
+6. ``eg_fenc`` (M16) transcodes to 65b, computes the 32 parity bits,
+   applies PN-2112 and packs each codeword into 32 words. Word ``i`` of a
+   codeword needs the first ``i+1`` bits of block ``i+1``, so the encoder
+   runs one block behind.
+7. ``eg_out`` drives ``cl_tx_*`` from registers at the west edge in
+   calendar order.
+
+Control
+~~~~~~~
+
+* ``cfg`` (``clk_odu``) decodes requests, holds MODE, and answers from a
+  four-word response queue.
+* ``core_cnt`` (core) holds the core-side counts. A count read sends a
+  request toggle and the count's number to the core. The core copies that
+  count into a holding register and clears it in the same cycle, then
+  returns an acknowledge toggle, and the holding register stays still
+  until the next request. Reading one count never touches another.
+* ``mode_ctl`` (``clk_odu``) runs mode changes and restarts
+  (Sausalito-XCDR interface, Mode change and restarts), applies port
+  enables with a 64-cycle minimum off time, and drives the mux select.
+* ``core_ctl`` (ungated core branch) synchronizes the resets, mode, port
+  enables and gate requests into the core and returns the core's release.
+
+Resets
+------
+
+``rst_n`` is asynchronous. Each domain has a two-flop synchronizer that
+gives a synchronous reset, because ASAP7 scan flops have no asynchronous
+reset. The flops of ``ck_mux`` are the only ones reset asynchronously. They
+are not scanned and run on the raw client clocks.
+
+* A reset of the core domain alone (mode change or core restart) clears
+  the core datapath and the line side of both queues. ``mode_ctl`` holds
+  the line interface low throughout, so no word is taken or sent for a
+  port whose logic is in reset. Registers, counts and the kept bit offsets
+  survive.
+* A reset of the line side alone (line restart) clears both queues,
+  ``ln_rx``, ``ln_tx``, ``ig_gear``, ``eg_ungear`` and egress play-out.
+  Lock and decoder state survive, so ingress superblocks resume at the
+  next frame.
+* A port disable clears the port's state in both domains. On enable the
+  port hunts for lock, ``ig_gear`` starts a new frame and ``ln_rx`` takes
+  the port's words from the next frame mark.
+
+M16 latency
+-----------
+
+A client word must reach the ingress queue within 232 cycles (273 ns). The
+worst word is the first of a codeword with a nonzero slip. Cycle 0 is the
+cycle in which it is registered in ``ig_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle (TRAP_PAR = 48)
+     - step
+   * - 128
+     - the codeword's last bits are registered in ``ig_in``
+   * - 129
+     - bit slip and PN removal
+   * - 130
+     - final syndrome
+   * - 131
+     - trapper loaded with ``s x^40886 mod g``
+   * - 175
+     - search done after 2112 / 48 = 44 cycles
+   * - 179
+     - first read of word 0, at the port's next slot
+   * - 207
+     - read of word 7 (eight reads, one per slot)
+   * - 210
+     - block 7 corrected and restored
+   * - 211
+     - descrambled
+   * - 213
+     - superblock coded (two stages)
+   * - 215
+     - last queue write of the superblock
+
+.. list-table:: Search length and worst latency
+   :header-rows: 1
+
+   * - TRAP_PAR
+     - search cycles
+     - worst word
+     - margin to 232
+   * - 32
+     - 66
+     - 237
+     - -5
+   * - 40
+     - 53
+     - 224
+     - 8
+   * - 44
+     - 48
+     - 219
+     - 13
+   * - 48
+     - 44
+     - 215
+     - 17
+
+TRAP_PAR 32 misses the bound, so it must be 40 or more. Within that, it is
+set nearest the planned size at the first synthesis (runs/ records the
+choice). The bench measures the last bit of every client word.
+
+Fire decoding
+-------------
+
+Let the final syndrome be ``s = r(x) mod g`` over the PN-free codeword.
+A burst starting at line bit ``t0`` with pattern ``B`` (bit ``j`` of the
+burst is the coefficient of ``x^(10-j)``) has ``s = x^(2101-t0) B mod g``.
+The natural length of the code is 42987, so ``x^42987 = 1 mod g``. The
+trapper starts from ``T0 = s x^40886 mod g`` (40886 = 42987 - 2101), so
+step ``t`` holds ``T0 x^t = x^(t-t0) B mod g`` for a burst at ``t0``, which
+is ``B`` itself at ``t = t0``. A trap is a step whose bits 31 to 11 are all zero. Steps 0 to 2101
+are tested, the first trap wins, and steps 2102 to 2111 are masked,
+because a burst in the last ten bits is already trapped at step 2101.
+
+In one cycle the trapper forms ``T x^m`` for ``m`` below TRAP_PAR from six
+base products ``T x^(8a)`` (constant 32-by-32 matrices) and at most seven
+single LFSR steps each, so the deepest path is about 12 XOR levels, the
+21-bit zero test and a priority encoder.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at our registers. The west
+ports get 40% of the period in and out (470 ps in M16, 380 ps in M32), and
+the east ports 800 ps. Because the client PCS bank's tree is 350 ps, the
+mean-arrival budget equals a pin-clock budget only when our insertion is
+also 350 ps. An early tree lets ``cl_tx`` change sooner after the pin edge
+than the client bank assumes, which costs the bank hold margin. We
+therefore hold insertion between 300 and 350 ps at SS and check the west
+ports once more against the pin clocks with 350 ps of external latency.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+   * - case analysis on the unselected mux leg (per mode)
+     - the legs are exclusive behind ``ck_mux``; the selected leg's
+       enable stays live, so its gating check is timed
+   * - ``scan_mode`` 0 in m16 and m32, 1 with ``scan_en`` 1 in shift
+     - the test inputs are static in each mode
+   * - m32: false path from and to registers on the Fire clock gate
+     - the gate is closed in M32, so these registers never see a
+       ``clk_fc32`` edge (assertion in ``xcdr``); they are timed in m16
+   * - ``set_max_delay`` with ``-ignore_clock_latency`` and
+       ``set_false_path -hold`` on Gray pointers and synchronizer inputs
+     - clock-domain crossings; the bound is one ``clk_odu`` period
+   * - ``rst_n``, ``scan_mode``: bounded like crossings
+     - asynchronous or static inputs with synchronizers behind them
+
+Floorplan
+---------
+
+* Outline 1.4:1, core sized from the first synthesis at 54% utilization of
+  cells and macros. With about 10,500 um2 of cells and macros we expect a
+  core of about 165 by 118 um.
+* Ingress runs west to east in the southern half and egress east to west
+  in the northern half.
+* West edge: ``cl_rx_*`` on the southern half and ``cl_tx_*`` on the
+  northern half. East edge: ``ln_tx_*`` south and ``ln_rx_*`` north.
+  North edge: clock pins in the middle, scan pins and ``rst_n`` beside
+  them.
+* The codeword buffer macros stand upright against the south edge, west
+  of the centre, beside the syndrome, trapper and correction logic.
+* The ingress FIFO macros stand against the south edge near the east end
+  and the egress FIFO macros against the north edge near the east end,
+  pin edges facing the logic they serve. The ``clk_odu`` logic takes a
+  strip along the east edge between them.
+* Macros are flush with the core edge and have a halo for pin access. They
+  are placed R0 or MY, never rotated, because their pins are on one edge
+  on M4.
+* ``ck_mux``, the DFT muxes and the root gate sit under the clock pins,
+  and the trunk runs from there to the centre.
+* Signals use M1 to M7. M8 and M9 carry a power mesh fed from block pins
+  on M9, with M5 and M6 straps down to the rails and over the macros.
+
+Power
+-----
+
+Standby is all ports disabled with the clocks running. Its standard-cell
+power must be at most 15% of M32 full load. The root gate stops the core
+tree, and only the ``clk_odu`` logic and the ungated branch keep
+toggling. Static drop is at most 2.5% per rail, with each macro taken at
+1.5 mW.
+
+Verification
+------------
+
+The reference model (``tb/``) is behavioural Verilog written from this
+document and the interface document apart from the RTL. The self-checking
+testbench has the runs below. Each prints ``BENCH PASS`` on success.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - workload
+     - sustained M32 traffic both ways; prints
+       ``FIGURE superblocks_per_us``
+   * - m16_burst
+     - bursts up to 11 bits at codeword edges, uncorrectable codewords,
+       counts, latency of every word
+   * - m16_lock
+     - lock from an unknown bit and word offset
+   * - mode_change
+     - in-service change in mid-traffic, nonzero offset before and zero
+       after, resume within 2 us
+   * - line_flow
+     - per-tag bursts, backpressure on both line buses, queue drop
+   * - underrun
+     - egress underrun and wander
+   * - reset_pin, reset_core, reset_line
+     - each reset alone in mid-traffic and an access in the first cycle
+       after it
+   * - standby
+     - all ports off, count reads, a port enabled again
+   * - config
+     - every register, unknown address and opcode, back-to-back requests
+
+The scan shift, four-state reset, mode-switch, latency, skew, insertion,
+SLVT share, utilization and standby power are checked by the project's
+own scripts on the final netlist and layout.

@@ -1,0 +1,26 @@
+// Wrapper of one 128-word by 64-bit register-file macro.
+module xcdr_rf128x64 (
+    input  wire        wclk,
+    input  wire        wen,
+    input  wire [6:0]  waddr,
+    input  wire [63:0] wdata,
+    input  wire [63:0] wmask,
+    input  wire        rclk,
+    input  wire        ren,
+    input  wire [6:0]  raddr,
+    output wire [63:0] rdata
+);
+
+    fakeregfile_128x64 u_macro (
+        .wclk       (wclk),
+        .wen_in     (wen),
+        .waddr_in   (waddr),
+        .wdata_in   (wdata),
+        .wmask_in   (wmask),
+        .rclk       (rclk),
+        .ren_in     (ren),
+        .raddr_in   (raddr),
+        .rdata_out  (rdata)
+    );
+
+endmodule
