@@ -8,6 +8,7 @@
     "rtl/ck_mux.v",
     "rtl/core_ctl.v",
     "rtl/ig_in.v",
+    "rtl/ig_gfmul.v",
     "rtl/ig_lock.v",
     "rtl/ig_syn.v",
     "rtl/ig_cwb.v",
