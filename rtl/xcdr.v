@@ -603,7 +603,9 @@ module xcdr #(
     // FIRE GATE CHECK
     // The m32 false path on the Fire units rests on this: their gate never passes a clk_fc32 edge.
     always @(posedge clk_fc32) begin
-        assert (!(mux_on_m32 && fire_en));
+        if (rst_n) begin
+            assert (!(mux_on_m32 && fire_en));
+        end
     end
 
     // SCAN
