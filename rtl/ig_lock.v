@@ -268,11 +268,17 @@ module ig_lock (
         end
     end
 
-    generate
-        genvar p;
-        for (p = 0; p < 4; p = p + 1) begin : g_locked
-            assign locked[p] = port_en[p] & (state[p] == LOCK);
-        end
-    endgenerate
+    // LOCK STATUS
+    // Registered because cfg synchronizes it into clk_odu.
+    reg [3:0] locked_q;
+
+    always @(posedge clk) begin
+        locked_q[0] <= port_en[0] & (state[0] == LOCK);
+        locked_q[1] <= port_en[1] & (state[1] == LOCK);
+        locked_q[2] <= port_en[2] & (state[2] == LOCK);
+        locked_q[3] <= port_en[3] & (state[3] == LOCK);
+    end
+
+    assign locked = locked_q;
 
 endmodule

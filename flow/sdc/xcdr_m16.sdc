@@ -1,0 +1,96 @@
+# CLOCKS
+create_clock -name clk_fc32 -period 941.18 [get_ports clk_fc32]
+create_clock -name clk_fc16 -period 1176.47 [get_ports clk_fc16]
+create_clock -name clk_odu -period 1600 [get_ports clk_odu]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_fc32]
+set_clock_uncertainty -setup 35 [get_clocks clk_fc16]
+set_clock_uncertainty -setup 50 [get_clocks clk_odu]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register-file macros have only a typical view, which takes twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports ln_* -filter "direction == output"]
+
+# MODE
+# M16 holds the clk_fc32 leg of the core clock mux off at its AO22.
+set_case_analysis 0 [get_pins u_ck_mux.u_leg_ao22/B2]
+# The DFT clock muxes pass the functional clocks.
+set_case_analysis 0 [get_ports scan_mode]
+
+# WEST PORTS, CLK_FC16
+source /opt/signoff/sdc.tcl
+
+set core [at_mean_arrival clk_fc16]
+set west_in [get_ports cl_* -filter "direction == input"]
+set west_out [get_ports cl_* -filter "direction == output"]
+set_input_delay {*}$core -max 470 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 470 $west_out
+set_output_delay {*}$core -min 0 $west_out
+
+# EAST PORTS, CLK_ODU
+set line [at_mean_arrival clk_odu]
+set east_in [get_ports ln_* -filter "direction == input"]
+set east_out [get_ports ln_* -filter "direction == output"]
+set_input_delay {*}$line -max 800 $east_in
+set_input_delay {*}$line -min 0 $east_in
+set_output_delay {*}$line -max 800 $east_out
+set_output_delay {*}$line -min 0 $east_out
+
+# CROSSINGS
+set sync_d [get_pins {*.meta*/D u_ck_mux.*_meta/D}]
+
+# Synchronizer inputs from the core, within one clk_fc16 period so that a Gray pointer has one bit in flight.
+set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks clk_fc16] -to $sync_d
+# No hold check on a synchronizer input.
+set_false_path -hold -from [get_clocks clk_fc16] -to $sync_d
+# The ingress frame marks are read on clk_odu only after the tail pointer that covers them has crossed.
+set_max_delay 1176.47 -ignore_clock_latency -from [get_cells u_ig_fifo.mark*] -to [get_clocks clk_odu]
+# No hold check on held data.
+set_false_path -hold -from [get_cells u_ig_fifo.mark*] -to [get_clocks clk_odu]
+# The count holding register stays still from its copy until the next request.
+set_max_delay 1176.47 -ignore_clock_latency -from [get_cells snap_data*] -to [get_clocks clk_odu]
+# No hold check on held data.
+set_false_path -hold -from [get_cells snap_data*] -to [get_clocks clk_odu]
+
+# Synchronizer inputs from the idle clk_fc32 leg of the clock mux.
+set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_fc32] -to $sync_d
+# No hold check on a synchronizer input.
+set_false_path -hold -from [get_clocks clk_fc32] -to $sync_d
+
+# Synchronizer inputs from the line side.
+set_max_delay 1600 -ignore_clock_latency -from [get_clocks clk_odu] -to $sync_d
+# No hold check on a synchronizer input.
+set_false_path -hold -from [get_clocks clk_odu] -to $sync_d
+# The egress frame marks are read in the core only after the tail pointer that covers them has crossed.
+set_max_delay 1600 -ignore_clock_latency -from [get_cells u_eg_fifo.mark*] -to [get_clocks clk_fc16]
+# No hold check on held data.
+set_false_path -hold -from [get_cells u_eg_fifo.mark*] -to [get_clocks clk_fc16]
+# The count select is held from the request toggle until the acknowledge returns.
+set_max_delay 1600 -ignore_clock_latency -from [get_cells snap_sel*] -to [get_clocks clk_fc16]
+# No hold check on held data.
+set_false_path -hold -from [get_cells snap_sel*] -to [get_clocks clk_fc16]
+
+# ASYNCHRONOUS INPUTS
+# rst_n is asynchronous and reaches only synchronizers and the reset pins of the clock mux.
+set_max_delay 1600 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on an asynchronous input.
+set_false_path -hold -from [get_ports rst_n]
+# Test inputs stay still in functional operation.
+set_max_delay 1600 -ignore_clock_latency -from [get_ports {scan_en scan_in*}]
+# No hold check on a static input.
+set_false_path -hold -from [get_ports {scan_en scan_in*}]
