@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is setup WNS at the
+slow corner after placement with ideal clocks. For the functional modes the
+first number counts every endpoint and the second leaves out the ``SI``
+pins (see r02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - cells
+     - core (um)
+     - utilization at floorplan
+     - m32 (ps)
+     - m16 (ps)
+     - shift (ps)
+     - decided
+   * - r01
+     - stand-in units, real clock cells
+     - 27,871
+     - 139.10 x 99.36
+     - 54.9%
+     - not meaningful
+     - not meaningful
+     - not meaningful
+     - core sizing keeps the 1.4 aspect, dont_use in OpenROAD
+   * - r02
+     - first complete RTL, TRAP_PAR 48
+     - 79,465
+     - 187.49 x 133.92
+     - 55.4%
+     - -165.2 / +36.7
+     - -151.7 / -99.1
+     - +348.4
+     - one session per mode for reports, SI paths need an SDC exception
+   * - r03
+     - same RTL, TRAP_PAR 40, 44, 48 (synthesis only)
+     - 77,453 to 78,137
+     -
+     -
+     -
+     -
+     -
+     - TRAP_PAR stays 48
+   * - r04
+     - committed RTL through make, TRAP_PAR 48
+     - 78,757
+     - 187.49 x 133.92
+     - 55.1%
+     - -160.0 / +52.1
+     - -133.8 / -47.6
+     - +348.4 (ungated registers only)
+     - CI gate judges endpoints in m32 and m16, stamps safe in parallel
