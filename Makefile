@@ -19,7 +19,7 @@ SDC_FILES := $(wildcard flow/sdc/$(DESIGN)_*.sdc)
 FLOW_LIB  := $(wildcard flow/lib/*.tcl)
 OR_RUN     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place ci-place check-floorplan check-floorplan-bad eco clean FORCE
+.PHONY: all synth floorplan place ci ci-function ci-place ci-early check-floorplan check-floorplan-bad eco clean FORCE
 
 all: place
 
@@ -90,10 +90,11 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	ODB=$< FLOORPLAN_ODB=$(BUILD)/floorplan/$(DESIGN).odb $(OR_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on a copy with one macro turned R90.
-check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
+CHECK_ODB ?= $(BUILD)/place/$(DESIGN).odb
+check-floorplan-bad:
 	@mkdir -p $(BUILD)/bad
 	@echo 'set inst [[ord::get_db_block] findInst u_egf0]; $$inst setPlacementStatus PLACED; $$inst setOrient R90' > $(BUILD)/bad/rotate.tcl
-	ECO_IN=$< ECO_OUT=$(BUILD)/bad/$(DESIGN).odb ECO_SCRIPT=$(BUILD)/bad/rotate.tcl \
+	ECO_IN=$(CHECK_ODB) ECO_OUT=$(BUILD)/bad/$(DESIGN).odb ECO_SCRIPT=$(BUILD)/bad/rotate.tcl \
 		$(OR_RUN) flow/eco.tcl > $(BUILD)/bad/eco.log 2>&1
 	@if ODB=$(BUILD)/bad/$(DESIGN).odb FLOORPLAN_ODB=$(BUILD)/floorplan/$(DESIGN).odb \
 		$(OR_RUN) scripts/check_floorplan.tcl > $(BUILD)/bad/check.log 2>&1; then \
@@ -102,6 +103,30 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 
 eco:
 	$(OR_RUN) flow/eco.tcl
+
+# CI
+# Each step runs even when an earlier one fails; the last line counts them.
+SIGNOFF   ?= signoff
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/ci/function -j $(THREADS)
+
+ci-early:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/ci/$(DESIGN).odb --out build/ci/early -j $(THREADS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-function ci-place ci-early check-floorplan-bad; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step CHECK_ODB=$(BUILD)/ci/$(DESIGN).odb; then \
+			echo "PASS $$step"; passed=$$((passed + 1)); \
+		else \
+			echo "FAIL $$step"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/ci $(BUILD)/bad $(BUILD)/eco

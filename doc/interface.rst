@@ -83,6 +83,11 @@ port is registered at the edge, with no logic between pin and flop, except
 ``ln_tx_ready``, which drives the hold enable of the ``ln_tx_*`` output
 registers directly.
 
+``rst_n`` must stay low for at least 100 ns with ``clk_fc16`` and
+``clk_odu`` running. During reset the core runs on ``clk_fc16`` so that
+every core register sees reset edges, and after it the block changes to
+the MODE reset value (M32) by the sequence of a mode change.
+
 Client buses
 ------------
 
@@ -101,7 +106,9 @@ mismatch. Four mismatches in a row realign the calendar to the tag of the
 fourth and increment ``REALIGN``. Words of disabled ports are ignored.
 
 On ``cl_tx`` the block drives the slots in port order. An enabled port's
-slot is always valid, and a disabled port's slot has ``valid`` low.
+slot is valid from the first word of its first codeword, which follows
+the enable or reset by a few slots, and a disabled port's slot has
+``valid`` low.
 
 The words of a port carry (2112,2080) FEC codewords back to back. The
 codeword boundary may fall at any bit of any word. The block finds it on
@@ -412,7 +419,12 @@ Registers
      - 0
      - ``clk_odu`` cycles with a port word held by a low ready bit
 
-Addresses and values are hexadecimal. Other addresses answer status 1.
+Addresses and values are hexadecimal. Other addresses answer status 1
+with data 0. An unknown opcode answers opcode 80 with status 0 and data 0.
+A write to ID, STATUS or a count answers status 2 and changes nothing (ID
+and STATUS return their value, a count returns 0). MODE keeps bits 0 and
+7 to 4, and its other bits read 0. In M32 the enables of ports 2 and 3 are
+ignored.
 
 * Port lock is codeword lock in M16. In M32 it is block alignment of ports
   0 and 1, and bits 6 and 7 are zero. A disabled port reads 0.
@@ -426,9 +438,10 @@ Addresses and values are hexadecimal. Other addresses answer status 1.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* A MODE or CTRL write during a mode change or restart is answered at
-  once. The register takes the value, and the next change or restart
-  starts when the current one ends.
+* While a mode change or restart runs every ready bit is low, so requests
+  wait on ``ln_rx``. A MODE or CTRL write taken just before the hold
+  begins is answered, the register takes the value, and the next change
+  or restart starts as soon as the current one ends.
 * A MODE write that changes the mode and also sets port enables applies
   the enables after the change.
 * A count read and an event in the same cycle: the event is counted in the

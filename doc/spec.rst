@@ -211,8 +211,17 @@ Resets
 
 ``rst_n`` is asynchronous. Each domain has a two-flop synchronizer that
 gives a synchronous reset, because ASAP7 scan flops have no asynchronous
-reset. The flops of ``ck_mux`` are the only ones reset asynchronously. They
-are not scanned and run on the raw client clocks.
+reset. The two select flops of the ``clk_fc32`` leg in ``ck_mux`` are the
+only ones reset asynchronously. ``rst_n`` forces that leg off, so the core
+runs on ``clk_fc16`` during reset and every core register, the Fire units
+included, sees reset edges. After reset ``mode_ctl`` changes to M32 by the
+normal sequence. The ``ck_mux`` flops are not scanned, because they run on
+the raw client clocks.
+
+A mode change takes 25 to 26 ``clk_odu`` cycles from the write to the
+release of the ready bits, and a restart 21. The Fire gate enable falls one
+cycle after the hold starts when leaving M16, seven cycles before the mux
+select changes, and rises only after the mux reports ``clk_fc16``.
 
 * A reset of the core domain alone (mode change or core restart) clears
   the core datapath and the line side of both queues. ``mode_ctl`` holds
@@ -287,8 +296,16 @@ cycle in which it is registered in ``ig_in``.
      - 17
 
 TRAP_PAR 32 misses the bound, so it must be 40 or more. Within that, it is
-set nearest the planned size at the first synthesis (runs/ records the
-choice). The bench measures the last bit of every client word.
+set nearest the planned size at the first synthesis. Every allowed value
+gives more cells than planned, so TRAP_PAR is 40 (runs/ records the
+counts).
+
+The bound is met at the queue write. The last word of superblock ``k``
+also carries the first bits of superblock ``k+1``, so it leaves on
+``ln_tx`` only after that superblock is coded, about 32 cycles later. The
+testbench therefore times the bits of that shared word by the
+superblock's fourth word, and the latency script on the netlist times
+every word at the queue write.
 
 Fire decoding
 -------------
@@ -337,10 +354,19 @@ Timing exceptions
      - the gate is closed in M32, so these registers never see a
        ``clk_fc32`` edge (assertion in ``xcdr``); they are timed in m16
    * - ``set_max_delay`` with ``-ignore_clock_latency`` and
-       ``set_false_path -hold`` on Gray pointers and synchronizer inputs
-     - clock-domain crossings; the bound is one ``clk_odu`` period
-   * - ``rst_n``, ``scan_mode``: bounded like crossings
-     - asynchronous or static inputs with synchronizers behind them
+       ``set_false_path -hold`` on synchronizer inputs (Gray pointers and
+       levels)
+     - clock-domain crossings; the bound is one period of the launching
+       clock, so a Gray pointer has one bit in flight
+   * - the same on the frame-mark sidecars, the count holding register
+       and the count select
+     - held data, read only after a synchronized pointer or toggle has
+       crossed
+   * - ``rst_n``: bounded to 1600 ps, no hold check
+     - asynchronous input that reaches only synchronizers and the
+       asynchronous resets of ``ck_mux``
+   * - ``scan_en``, ``scan_in`` in m16 and m32: bounded, no hold check
+     - static test inputs in functional operation
 
 Floorplan
 ---------
