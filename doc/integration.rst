@@ -53,6 +53,8 @@ Test
 Views
 -----
 
-``make`` builds the hand-off views into ``build/xcdr/``: GDS, LEF, Liberty
-at each corner, the final netlist, SPEF and the mode SDCs. Figures that
-rest on the register-file macros' typical-only timing view are estimates.
+The flow reaches placement today. The routed views (GDS, LEF, Liberty at
+each corner, the final netlist and SPEF) come with the clock tree, routing
+and view stages, which are not built yet. The mode SDCs are in
+``flow/sdc/``. Figures that rest on the register-file macros'
+typical-only timing view are estimates.
