@@ -51,59 +51,101 @@ module ig_gear (
         end
     endgenerate
 
-    // WRITE SEQUENCE
-    // The superblock shifts down one word per write, and the top 15 bits of
-    // each word written fill the low bits of the next.
-    reg         busy;
-    reg [2:0]   step;
-    reg [1:0]   port;
-    reg [3:0]   shift;                  // k of the superblock being written
-    reg [512:0] rest;
-    reg [14:0]  spill;
+    // PORT BUFFERS
+    // Superblocks of different ports can finish one cycle apart, so each port keeps its own
+    // until all five writes are done. A superblock is stored already shifted up by k bits,
+    // and the buffer moves down one word per write.
+    wire [527:0] placed = {15'd0, sb_data} << count_now;
+
+    reg [2111:0] rest;                  // 528 bits a port
+    reg [15:0]   shift;                 // k, 4 bits a port
+    reg [11:0]   step;                  // next write 0 to 4, 3 bits a port
+    reg [3:0]    pending;
+
+    // TURN
+    // A fresh superblock writes first, because its first word holds the oldest client bits.
+    // The other writes take turns in port order.
+    reg  [1:0] last;
+    reg  [1:0] pick;
+    reg  [1:0] candidate;
+    reg  [3:0] fresh;
+    integer    n;
+
+    always @* begin
+        for (n = 0; n < 4; n = n + 1) begin
+            fresh[n] = pending[n] && (step[3*n +: 3] == 3'd0);
+        end
+        pick = last;
+        for (n = 4; n >= 1; n = n - 1) begin
+            candidate = last + n[1:0];
+            if (pending[candidate]) begin
+                pick = candidate;
+            end
+        end
+        for (n = 3; n >= 0; n = n - 1) begin
+            if (fresh[n]) begin
+                pick = n[1:0];
+            end
+        end
+    end
+
+    wire       write     = pending[pick];
+    wire [2:0] step_now  = step[3*pick +: 3];
+    wire [3:0] shift_now = shift[4*pick +: 4];
 
     always @(posedge clk) begin
         if (rst) begin
-            busy <= 1'b0;
-            step <= 3'd0;
-        end else if (accept) begin
-            busy <= 1'b1;
-            step <= 3'd0;
-        end else if (busy) begin
-            busy <= (step != 3'd4);
-            step <= step + 3'd1;
+            last <= 2'd0;
+        end else if (write) begin
+            last <= pick;
         end
     end
 
-    always @(posedge clk) begin
-        if (accept) begin
-            port  <= sb_port;
-            shift <= count_now;
-            rest  <= sb_data;
-            spill <= 15'd0;
-        end else if (busy) begin
-            rest  <= {128'd0, rest[512:128]};
-            spill <= rest[127:113];
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_buffer
+            wire load = accept && (sb_port == p);
+            wire move = write && (pick == p);
+
+            always @(posedge clk) begin
+                if (rst || !port_en[p]) begin
+                    pending[p] <= 1'b0;
+                end else if (load) begin
+                    pending[p] <= 1'b1;
+                end else if (move && (step[3*p +: 3] == 3'd4)) begin
+                    pending[p] <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (load) begin
+                    rest[528*p +: 528] <= placed;
+                    shift[4*p +: 4]    <= count_now;
+                    step[3*p +: 3]     <= 3'd0;
+                end else if (move) begin
+                    rest[528*p +: 528] <= {128'd0, rest[528*p+128 +: 400]};
+                    step[3*p +: 3]     <= step[3*p +: 3] + 3'd1;
+                end
+            end
         end
-    end
+    endgenerate
 
     // QUEUE WRITE
-    wire [142:0] window  = {rest[127:0], spill};
     wire [127:0] low_bits;              // bits 0 to k-1 of a word
-    wire         first   = (step == 3'd0);
-    wire         last    = (step == 3'd4);
+    wire         first      = (step_now == 3'd0);
+    wire         final_word = (step_now == 3'd4);
 
-    assign low_bits = ~({128{1'b1}} << shift);
+    assign low_bits = ~({128{1'b1}} << shift_now);
 
-    assign igf_wen     = busy && port_en[port];
-    assign igf_wport   = port;
-    assign igf_wdata   = window[{4'd0, ~shift} +: 128];
-    assign igf_wsof    = first && (shift == 4'd0);
-    assign igf_wcommit = !last || (shift == 4'd15);
+    assign igf_wen     = write && port_en[pick];
+    assign igf_wport   = pick;
+    assign igf_wdata   = rest[528*pick +: 128];
+    assign igf_wsof    = first && (shift_now == 4'd0);
+    assign igf_wcommit = !final_word || (shift_now == 4'd15);
 
     // Word 64 after superblock 15 is written whole so its pad reads as zero.
-    assign igf_wmask = first                 ? ~low_bits :
-                       !last                 ? {128{1'b1}} :
-                       (shift == 4'd15)      ? {128{1'b1}} :
-                                               {low_bits[126:0], 1'b1};
+    assign igf_wmask = first                ? ~low_bits :
+                       !final_word          ? {128{1'b1}} :
+                       (shift_now == 4'd15) ? {128{1'b1}} :
+                                              {low_bits[126:0], 1'b1};
 
 endmodule
