@@ -60,8 +60,8 @@ reason = "Mode, reset, gate and port-enable levels and the count request toggle 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rel*", "m32_aligned*", "snap_ack*"]
-reason = "Core release and alignment levels and the count acknowledge toggle from the core."
+from = ["core_rel*", "m32_aligned*", "fc_locked*", "snap_ack*"]
+reason = "Core release, alignment and lock levels and the count acknowledge toggle from the core."
 
 [[crossing]]
 scheme = "synchroniser"

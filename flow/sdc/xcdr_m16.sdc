@@ -30,6 +30,8 @@ set_load 8 [get_ports ln_* -filter "direction == output"]
 set_case_analysis 0 [get_pins u_ck_mux.u_leg_ao22/B2]
 # The DFT clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
+# Scan enable is low in functional operation, as is u_scan_se behind it.
+set_case_analysis 0 [get_ports scan_en]
 
 # WEST PORTS, CLK_FC16
 source /opt/signoff/sdc.tcl
@@ -85,12 +87,28 @@ set_max_delay 1600 -ignore_clock_latency -from [get_cells snap_sel*] -to [get_cl
 # No hold check on held data.
 set_false_path -hold -from [get_cells snap_sel*] -to [get_clocks clk_fc16]
 
+# SCAN CHAINS
+# scan_in is static here and takes a zero delay on its tester clock, so that its paths start
+# clocked. The SI bound below sets their timing.
+set tester [at_mean_arrival scan_clk]
+set scan_in [get_ports scan_in*]
+set_input_delay {*}$tester 0 $scan_in
+set scan_si [get_pins */SI]
+
+# SE is held low in this mode, so no data moves on SI, but the kit's scan flop checks SI whatever
+# SE is. Chain hops, many of them between clocks, and scan_in get one core period instead.
+set_max_delay 1176.47 -ignore_clock_latency -to $scan_si
+# No hold check on a scan input that is not selected.
+set_false_path -hold -to $scan_si
+
 # ASYNCHRONOUS INPUTS
+# rst_n takes a zero delay on the clock of each reset synchronizer, so that its paths start
+# clocked. The bound below sets their timing.
+set rst_n [get_ports rst_n]
+set_input_delay {*}$core 0 $rst_n
+set_input_delay {*}$line 0 -add_delay $rst_n
+
 # rst_n is asynchronous and reaches only synchronizers and the reset pins of the clock mux.
-set_max_delay 1600 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1600 -ignore_clock_latency -from $rst_n
 # No hold check on an asynchronous input.
-set_false_path -hold -from [get_ports rst_n]
-# Test inputs stay still in functional operation.
-set_max_delay 1600 -ignore_clock_latency -from [get_ports {scan_en scan_in*}]
-# No hold check on a static input.
-set_false_path -hold -from [get_ports {scan_en scan_in*}]
+set_false_path -hold -from $rst_n

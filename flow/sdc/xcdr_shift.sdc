@@ -26,10 +26,14 @@ set_load 4 [all_outputs]
 set_load 8 [get_ports ln_* -filter "direction == output"]
 
 # MODE
-# Shift runs every scan flop on scan_clk through the DFT clock muxes.
-set_case_analysis 1 [get_ports scan_mode]
-# The scan flops take their scan input.
+# Shift runs every scan flop on scan_clk through the DFT clock muxes. scan_mode is held high at
+# the pins it drives, not at the port, because OpenSTA passes no clock through a clock gate whose
+# SE is held at 1. The gates' SE and the scan_out gates then see scan_mode as a tester input.
+set_case_analysis 1 [get_pins {u_ck_mux.u_dft.u_ao22/B2 u_odu_dft.u_ao22/B2}]
+set_case_analysis 0 [get_pins {u_ck_mux.u_dft.u_ao22/A2 u_odu_dft.u_ao22/A2}]
+# The scan flops take their scan input, with scan_mode held at the enable gate as above.
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_scan_se/B]
 
 # TESTER PORTS, SCAN_CLK
 source /opt/signoff/sdc.tcl
@@ -58,7 +62,12 @@ set_max_delay 1600 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_pi
 set_false_path -hold -from [get_clocks scan_clk] -to [get_pins u_ck_mux.*_meta/D]
 
 # ASYNCHRONOUS INPUTS
+# rst_n takes a zero delay on the tester clock, so that its paths start clocked. The bound
+# below sets their timing.
+set rst_n [get_ports rst_n]
+set_input_delay {*}$tester 0 $rst_n
+
 # rst_n is asynchronous and reaches only synchronizers and the reset pins of the clock mux.
-set_max_delay 1600 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1600 -ignore_clock_latency -from $rst_n
 # No hold check on an asynchronous input.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from $rst_n
