@@ -50,20 +50,28 @@ module ig_dscr (
         end
     endgenerate
 
-    // M32 START AND PAIRING
-    // After reset, enable or realignment the history is unknown, so that block is flagged.
-    reg [1:0] fresh;
+    // M32 PAIRING
+    // A block that does not come exactly ten cycles after the port's previous one starts a new
+    // pair and is flagged, because a block was lost and the history is stale.
     reg [1:0] second;                   // next block closes a pair
+    reg [7:0] age;                      // cycles since the port's last block, 4 bits a port
+
+    wire       own     = in_port[0];
+    wire [3:0] own_age = age[4*own +: 4];
+    wire       follows = own_age == 4'd10;
+    wire       closes  = follows && second[own];
 
     generate
         for (p = 0; p < 2; p = p + 1) begin : g_pair
             always @(posedge clk) begin
                 if (rst || realign || !port_en[p]) begin
-                    fresh[p]  <= 1'b1;
-                    second[p] <= 1'b0;
-                end else if (mode_m32 && use_unit && in_port == p) begin
-                    fresh[p]  <= 1'b0;
-                    second[p] <= !second[p];
+                    second[p]     <= 1'b0;
+                    age[4*p +: 4] <= 4'hF;
+                end else if (mode_m32 && use_unit && own == p) begin
+                    second[p]     <= !closes;
+                    age[4*p +: 4] <= 4'd1;
+                end else if (age[4*p +: 4] != 4'hF) begin
+                    age[4*p +: 4] <= age[4*p +: 4] + 4'd1;
                 end
             end
         end
@@ -73,8 +81,8 @@ module ig_dscr (
     always @(posedge clk) begin
         ds_valid <= !rst && use_unit;
         ds_port  <= in_port;
-        ds_sop   <= mode_m32 ? !second[in_port[0]] : fc_sop;
-        ds_err   <= mode_m32 && fresh[in_port[0]];
+        ds_sop   <= mode_m32 ? !closes : fc_sop;
+        ds_err   <= mode_m32 && !follows;
         ds_data  <= mode_m32 ? {clear, b32_data[0]} : {191'd0, clear[63:0], fc_block[1:0]};
     end
 

@@ -18,14 +18,18 @@ module ig_in (
 );
 
     // EDGE REGISTERS
+    // A word counts only if a port was enabled when it was taken. The root gate stops this clock
+    // in standby, and the word left in rx_* from before must not set the calendar phase.
     reg [65:0] rx_data;
     reg [1:0]  rx_tag;
     reg        rx_valid;
+    reg        rx_live;
 
     always @(posedge clk) begin
         rx_data  <= cl_rx_data;
         rx_tag   <= cl_rx_tag;
         rx_valid <= cl_rx_valid;
+        rx_live  <= port_en != 4'd0;
     end
 
     // CALENDAR
@@ -34,7 +38,7 @@ module ig_in (
     reg [1:0] misses;
 
     wire [3:0] usable     = mode_m32 ? {2'b00, port_en[1:0]} : port_en;
-    wire       counted    = rx_valid && usable[rx_tag];
+    wire       counted    = rx_valid && rx_live && usable[rx_tag];
     wire       match      = rx_tag == slot;
     wire       realign    = locked && counted && !match && misses == 2'd3;
     wire       take_phase = counted && (!locked || realign);
