@@ -44,7 +44,7 @@ pins (see r02).
      -
      -
      -
-     - TRAP_PAR stays 48
+     - TRAP_PAR 40, nearest the planned size
    * - r04
      - committed RTL through make, TRAP_PAR 48
      - 78,757
@@ -54,3 +54,12 @@ pins (see r02).
      - -133.8 / -47.6
      - +348.4 (ungated registers only)
      - CI gate judges endpoints in m32 and m16, stamps safe in parallel
+   * - r05
+     - debugged RTL, TRAP_PAR 40, CI gate (global placement)
+     - 87,796
+     - 199.58 x 142.56
+     - 53.0%
+     - +72.6
+     - -65.4
+     - +348.4
+     - per-port gearbox store (+9k cells); trapper select is the m16 path
