@@ -348,8 +348,10 @@ Timing exceptions
    * - case analysis on the unselected mux leg (per mode)
      - the legs are exclusive behind ``ck_mux``; the selected leg's
        enable stays live, so its gating check is timed
-   * - ``scan_mode`` 0 in m16 and m32, 1 with ``scan_en`` 1 in shift
-     - the test inputs are static in each mode
+   * - ``scan_mode`` and ``scan_en`` 0 in m16 and m32; in shift the DFT
+       mux selects and the scan-enable gate are held instead of the port
+     - the test inputs are static in each mode, and OpenSTA passes no
+       clock through a gate whose test enable is held at 1
    * - m32: false path from and to registers on the Fire clock gate
      - the gate is closed in M32, so these registers never see a
        ``clk_fc32`` edge (assertion in ``xcdr``); they are timed in m16
@@ -365,8 +367,16 @@ Timing exceptions
    * - ``rst_n``: bounded to 1600 ps, no hold check
      - asynchronous input that reaches only synchronizers and the
        asynchronous resets of ``ck_mux``
-   * - ``scan_en``, ``scan_in`` in m16 and m32: bounded, no hold check
-     - static test inputs in functional operation
+   * - m16 and m32: ``set_max_delay`` of one core period and no hold check
+       to every scan flop's SI pin
+     - SE of every scan flop is the AND of ``scan_en`` and ``scan_mode``,
+       both 0 in these modes, so the flop's mux selects D and SI is never
+       captured; the kit's scan flop checks SI whatever SE is, and many
+       chain hops cross clocks, so the pins keep a bound instead of a
+       false path
+   * - ``rst_n``: zero input delay on the clock of each synchronizer it
+       feeds
+     - gives its paths a start clock; the bound above still applies
 
 Floorplan
 ---------
