@@ -451,6 +451,7 @@ package xcdr_model;
     int skipped = 0;
     longint supers = 0;
     longint base_index = 0;                            // block index of expected[0]
+    longint floor_index = 0;                           // first block whose match ends the hunt
     longint first_match_ps = -1;
     bit latency_on = 0;
     longint latency_max_ps = 0;
@@ -485,7 +486,13 @@ package xcdr_model;
       skip_limit = limit;
       skipped = 0;
       event_done = done;
+      floor_index = 0;
       first_match_ps = -1;
+    endfunction
+
+    // Superblocks of blocks already sent may still leave after the event.
+    function void floor_at_next();
+      floor_index = base_index + expected.size();
     endfunction
 
     function void finish_event();
@@ -524,13 +531,16 @@ package xcdr_model;
           end
         end
         if (found < 0) begin
+          if (blocks[65:0] != ERROR_BLOCK)
+            fail($sformatf("ingress port %0d: superblock after the event matches no client data and does not start with an error block (%s)",
+                           port, super_text(blocks)));
           skipped++;
           if (skipped > skip_limit)
             fail($sformatf("ingress port %0d: %0d superblocks after the event match no client data (last %s)",
                            port, skipped, super_text(blocks)));
           return;
         end
-        if (event_done) begin
+        if (event_done && base_index + found >= floor_index) begin
           state = 2;
           first_match_ps = now_ps();
         end
@@ -660,19 +670,20 @@ package xcdr_model;
       end
     endfunction
 
-    function void take(block_t block);
+    // seen_ps is when the block's last word was on cl_tx.
+    function void take(block_t block, longint seen_ps);
       if (state == 0) return;
-      if (state == 1) hunt(block);
+      if (state == 1) hunt(block, seen_ps);
       else strict(block);
     endfunction
 
-    function void hunt(block_t block);
+    function void hunt(block_t block, longint seen_ps);
       int found = -1;
       int counted = 0;
       int back;
       octet_t previous;
       recent.push_back(block);
-      recent_counted.push_back(block != IDLE_BLOCK && now_ps() >= count_from_ps);
+      recent_counted.push_back(block != IDLE_BLOCK && seen_ps >= count_from_ps);
       if (recent.size() > 64) begin
         void'(recent.pop_front());
         void'(recent_counted.pop_front());
@@ -929,6 +940,7 @@ package xcdr_model;
     int port;
     egress_board board;
     bit [65:0] ring [32];
+    longint ring_ps [32];
     int head = 0;
     int filled = 0;
     bit [31:0] remainder = 0;
@@ -945,7 +957,10 @@ package xcdr_model;
     endfunction
 
     function void restart();
-      for (int i = 0; i < 32; i++) ring[i] = 0;
+      for (int i = 0; i < 32; i++) begin
+        ring[i] = 0;
+        ring_ps[i] = 0;
+      end
       head = 0;
       filled = 0;
       remainder = 0;
@@ -957,6 +972,7 @@ package xcdr_model;
       bit match;
       remainder = slide(remainder, word, ring[head]);
       ring[head] = word;
+      ring_ps[head] = now_ps();
       head = (head + 1) % 32;
       if (filled < 32) filled++;
       if (filled < 32) return;
@@ -997,7 +1013,7 @@ package xcdr_model;
       for (int j = 0; j < 32; j++) begin
         block = from65(line[65*j +: 65]);
         block[65:2] = descramble64(history, block[65:2]);
-        if (warm) board.take(block);
+        if (warm) board.take(block, ring_ps[(head + (65*j + 64) / 66) % 32]);
         warm = 1;
       end
     endfunction
@@ -1058,7 +1074,7 @@ package xcdr_model;
       end
       valid = unit_decode(unit, blocks);
       if (!valid && strict) fail($sformatf("egress port %0d: invalid 257b block on cl_tx", port));
-      for (int i = 0; i < 4; i++) board.take(blocks[66*i +: 66]);
+      for (int i = 0; i < 4; i++) board.take(blocks[66*i +: 66], now_ps());
     endfunction
   endclass
 

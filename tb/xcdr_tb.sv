@@ -206,6 +206,7 @@ module xcdr_tb;
   bit          tx_last_valid = 0;
   bit          tx_last_ready = 0;
   bit [132:0]  tx_last_word = 0;
+  longint      tx_shown_cycle = 0;                     // first cycle of the word on ln_tx
 
   bit          hold_window = 0;                        // a change or restart is expected
   bit          hold_seen = 0;                          // every ready bit has fallen
@@ -224,6 +225,7 @@ module xcdr_tb;
 
   frame_t      rx_frame [4];
   int          rx_words [4];
+  int          rx_supers [4];                          // superblocks of the open frame judged
   longint      rx_times [4][65];
   bit          rx_open [4];
   bit          measure_on = 0;
@@ -232,7 +234,8 @@ module xcdr_tb;
   // CLIENT SIDE STATE
   longint      slot16 = 0;
   longint      slot32 = 0;
-  bit          shift_calendar = 0;
+  int          calendar_skip = 0;                      // slots skipped at the next M16 word
+  int          calendar_back = 0;                      // words until the calendar steps back
   int          unit_gap [2];
   bit          unit_started [2];
   logic [65:0] m16_data = 0;
@@ -265,6 +268,7 @@ module xcdr_tb;
       first_take_cycle[p] = -1;
       short_frames[p] = 0;
       rx_words[p] = 0;
+      rx_supers[p] = 0;
       rx_open[p] = 0;
       rx_frame[p] = 0;
     end
@@ -289,7 +293,12 @@ module xcdr_tb;
     odu_cycle++;
     if (!rst_n) begin
       reset_cycles++;
-      ln_rx_valid <= 0;
+
+      // the mapper may offer words while every ready bit is low
+      ln_rx_valid <= reset_cycles > 6 && $urandom_range(1);
+      ln_rx_tag <= 3'($urandom);
+      ln_rx_sof <= 1'($urandom);
+      ln_rx_data <= {random64(), random64()};
       ln_tx_ready <= 0;
       tx_last_valid = 0;
       if (reset_cycles > 6 && ready != 0) fail($sformatf("ln_rx_ready %02h while rst_n is low", ready));
@@ -311,6 +320,7 @@ module xcdr_tb;
       default: ready_now = 0;
     endcase
     ln_tx_ready <= ready_now;
+    if (!tx_last_valid || tx_last_ready) tx_shown_cycle = odu_cycle;
     tx_last_valid = ln_tx_valid;
     tx_last_ready = ready_now;
     tx_last_word = word;
@@ -319,7 +329,9 @@ module xcdr_tb;
   endfunction
 
   function automatic void transmit_word(bit [127:0] data, bit [2:0] tag, bit sof, longint leave_ps);
-    if (tag != 7 && hold_seen && odu_cycle > hold_cycle + 2)
+    // Words already in flight may leave in the 8 cycles that the sequence
+    // waits before its resets; a word shown in time may then wait on ready.
+    if (tag != 7 && hold_seen && tx_shown_cycle > hold_cycle + 8)
       fail($sformatf("port %0d word on ln_tx while a change or restart holds the line", tag));
     if (tag == 7) response_word(data, sof);
     else if (tag < 4) frame_word(tag, data, sof, leave_ps);
@@ -344,10 +356,15 @@ module xcdr_tb;
   endfunction
 
   function automatic void frame_word(int port, bit [127:0] data, bit sof, longint leave_ps);
+    if (!port_line[port] && ingress[port].state == 0) begin
+      fail($sformatf("word of disabled port %0d on ln_tx", port));
+      return;
+    end
     if (sof) begin
       if (rx_open[port]) short_frame(port);
       rx_open[port] = 1;
       rx_words[port] = 0;
+      rx_supers[port] = 0;
       if (measure_on) sof_times[port].push_back(leave_ps);
     end else if (!rx_open[port]) begin
       fail($sformatf("port %0d word on ln_tx outside a frame", port));
@@ -356,33 +373,32 @@ module xcdr_tb;
     rx_frame[port][128*rx_words[port] +: 128] = data;
     rx_times[port][rx_words[port]] = leave_ps;
     rx_words[port]++;
+
+    // Superblock k ends in word 4k+4. It is judged at once, because a frame
+    // can stay open across a loss of lock.
+    if (rx_supers[port] < 16 && rx_words[port] == 4*rx_supers[port] + 5) begin
+      frame_super(port, rx_supers[port]);
+      rx_supers[port]++;
+    end
     if (rx_words[port] == 65) begin
       if (rx_frame[port][128*64 + 16 +: 112] != 0) fail($sformatf("port %0d frame pad bits are not zero", port));
-      frame_supers(port, 16);
       rx_open[port] = 0;
     end
   endfunction
 
-  function automatic void frame_supers(int port, int count);
+  function automatic void frame_super(int port, int k);
     octet_t blocks;
     longint times [5];
-    for (int k = 0; k < count; k++) begin
-      if (!super_decode(rx_frame[port][513*k +: 513], blocks)) blocks = '1;
-      for (int n = 0; n < 5; n++) times[n] = rx_times[port][4*k + n];
-      ingress[port].take(blocks, k, times, k == 0);
-    end
+    if (!super_decode(rx_frame[port][513*k +: 513], blocks)) blocks = '1;
+    for (int n = 0; n < 5; n++) times[n] = rx_times[port][4*k + n];
+    ingress[port].take(blocks, k, times, k == 0);
   endfunction
 
-  // A cut frame is checked up to its last whole superblock when the port
-  // was in step; after an event its words are only dropped.
   function automatic void short_frame(int port);
-    int whole = 0;
-    while (whole < 16 && 4*whole + 4 < rx_words[port]) whole++;
     short_frames[port]++;
+    ingress[port].mark_short_frame();
     if (ingress[port].state != 2) return;
     if (!short_ok) fail($sformatf("port %0d frame on ln_tx cut after %0d words", port, rx_words[port]));
-    frame_supers(port, whole);
-    ingress[port].mark_short_frame();
     ingress[port].start_hunt(0, 1);
   endfunction
 
@@ -503,9 +519,11 @@ module xcdr_tb;
 
   function automatic void client16_drive();
     int port;
-    if (shift_calendar) begin
-      shift_calendar = 0;
-      slot16++;
+    slot16 += calendar_skip;
+    calendar_skip = 0;
+    if (calendar_back > 0) begin
+      calendar_back--;
+      if (calendar_back == 0) calendar_skip = 3;
     end
     port = int'(slot16 % 4);
     slot16++;
@@ -587,6 +605,13 @@ module xcdr_tb;
     tx_parity ^= 1;
   endfunction
 
+  // Sends the M16 words one slot ahead of the calendar, for the given
+  // number of words or, with 0, from now on.
+  function automatic void calendar_jump(int words);
+    calendar_skip = 1;
+    calendar_back = words;
+  endfunction
+
   // WAITS
   task automatic wait_odu(int count);
     repeat (count) @(negedge clk_odu);
@@ -666,10 +691,13 @@ module xcdr_tb;
     client_strict = strict;
     for (int p = 0; p < 4; p++) fire_sinks[p].strict = strict;
     for (int p = 0; p < 2; p++) unit_sinks[p].strict = strict;
-    if (!strict) begin
-      tx_slot16_known = 0;
-      tx_parity_known = 0;
-    end
+  endtask
+
+  // Only where every client sink restarts. A running M32 sink that misses
+  // its idle slot loses the next 257b block.
+  task automatic forget_tx_calendar();
+    tx_slot16_known = 0;
+    tx_parity_known = 0;
   endtask
 
   function automatic void start_client(int port, bit m32, int offset);
@@ -703,8 +731,13 @@ module xcdr_tb;
 
   // Starts a freshly enabled port in both directions.
   task automatic start_port(int port, bit m32, int offset);
-    longint lowest;
     start_client(port, m32, offset);
+    join_port(port, m32);
+  endtask
+
+  // Takes up an enabled port whose client stream is already running.
+  task automatic join_port(int port, bit m32);
+    longint lowest;
     lowest = restart_mapper(port);
     pace_port(port, m32);
     mapper_on[port] = 1;
@@ -826,6 +859,7 @@ module xcdr_tb;
     config_send(OP_WRITE, REG_MODE, value, number);
     hold_begin(number);
     set_client_strict(0);
+    forget_tx_calendar();
     client_m32 = m32;
     client_on = 0;
     for (int p = 0; p < 4; p++) begin
@@ -869,6 +903,7 @@ module xcdr_tb;
     config_send(OP_WRITE, REG_CTRL, 32'h1, number);
     hold_begin(number);
     set_client_strict(0);
+    forget_tx_calendar();
     for (int p = 0; p < 4; p++) if (enables[p]) ingress[p].start_hunt(2, 0);
     hold_wait_fall();
     for (int p = 0; p < 4; p++) begin
@@ -1055,7 +1090,11 @@ module xcdr_tb;
     int previous_unc [4];
     int first_order [8] = '{0, 5, 2, 7, 4, 1, 6, 3};
     int second_order [8] = '{7, 3, 4, 0, 6, 2, 5, 1};
+    int aligned [4] = '{0, 0, 0, 0};
     longint worst = 0;
+    longint end_ps;
+    longint limits [4];
+    longint locks [4];
     offsets.shuffle();
     tx_ready_mode = 0;
     bring_up(0, 4'hF, offsets);
@@ -1094,6 +1133,19 @@ module xcdr_tb;
     for (int p = 0; p < 4; p++) if (ingress[p].latency_max_ps > worst) worst = ingress[p].latency_max_ps;
     $display("M16 latency %0d ps, limit %0d ps", worst, ingress[0].latency_limit_ps);
     $display("FIGURE m16_latency_cycles %0d", longint'(worst / fc16_ps + 0.999));
+
+    // to M32 and back, ports 0 and 1 try their kept offsets right after offset 0
+    for (int p = 0; p < 4; p++) ingress[p].latency_on = 0;
+    mode_change(1, 4'b0011, aligned, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the change to M32");
+    mode_change(0, 4'hF, offsets, end_ps);
+    limits[0] = longint'((2 * 63 * 4 + 4 * 128 + 160) * fc16_ps);
+    limits[1] = limits[0];
+    limits[2] = longint'((66 * 63 * 4 + 4 * 128 + 160) * fc16_ps);
+    limits[3] = limits[2];
+    wait_lock(4'hF, end_ps, limits, locks);
+    for (int p = 0; p < 4; p++) $display("port %0d locked again within %0d ns", p, locks[p] / 1000);
+    wait_sync(4'hF, 3.0, "the change back to M16");
   endtask
 
   task automatic wait_planned();
@@ -1112,6 +1164,8 @@ module xcdr_tb;
     longint limits [4];
     longint locks [4];
     longint end_ps;
+    longint shift_ps;
+    longint lost_ps;
     offsets[0] = $urandom_range(65, 1);
     $display("port 0 codeword boundary at bit %0d", offsets[0]);
     tx_ready_mode = 1;
@@ -1119,18 +1173,54 @@ module xcdr_tb;
     power_on();
     mode_change(0, 4'hF, offsets, end_ps);
     wait_ns(150.0);
-    shift_calendar = 1;
-    // A full hunt is 66 offsets of 63 words; confirmation needs three more codewords.
-    for (int p = 0; p < 4; p++) limits[p] = longint'((66 * 63 * 4 + 4 * 128 + 128) * fc16_ps);
+
+    // three words out of phase keep the calendar, four realign it there and back
+    calendar_jump(3);
+    wait_ns(60.0);
+    calendar_jump(4);
+    wait_ns(60.0);
+    calendar_jump(0);
+    shift_ps = now_ps();
+    // The realignment can drop words inside the dwell at the right offset,
+    // and the hunt then passes that offset once. The bound therefore runs
+    // from the shift and allows one more dwell than a full hunt.
+    for (int p = 0; p < 4; p++) limits[p] = shift_ps - end_ps + longint'((67 * 63 * 4 + 4 * 128 + 128) * fc16_ps);
     wait_lock(4'hF, end_ps, limits, locks);
     for (int p = 0; p < 4; p++) $display("port %0d locked within %0d ns", p, locks[p] / 1000);
     wait_sync(4'hF, 4.0, "lock");
     wait_ns(1500.0);
-    count_expect(REG_REALIGN, 1, "REALIGN");
+    count_expect(REG_REALIGN, 3, "REALIGN");
     for (int p = 0; p < 4; p++) begin
       count_expect(REG_CORR + 16'(p), 0, $sformatf("CORR%0d", p));
       count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d", p));
     end
+    register_expect(REG_STATUS, 32'h0000_00F0);
+
+    // seven uncorrectable codewords in a row keep lock
+    for (int n = 0; n < 7; n++) fire_sources[0].plan_uncorrectable();
+    fire_sources[0].plan_clean();
+    wait_planned();
+    wait_ns(1000.0);
+    register_expect(REG_STATUS, 32'h0000_00F0);
+    count_expect(REG_UNC, 7, "UNC0");
+
+    // the eighth drops it, and the hunt goes on from the next offset
+    ingress[0].start_hunt(2, 0);
+    for (int n = 0; n < 8; n++) fire_sources[0].plan_uncorrectable();
+    wait_planned();
+    lost_ps = now_ps();
+    wait_ns(1000.0);
+    ingress[0].floor_at_next();
+    register_expect(REG_STATUS, 32'h0000_00E0);
+    limits[0] = longint'((67 * 63 * 4 + 6 * 128) * fc16_ps);
+    wait_lock(4'b0001, lost_ps, limits, locks);
+    $display("port 0 locked again within %0d ns", locks[0] / 1000);
+    if (locks[0] < longint'(64 * 63 * 4 * fc16_ps))
+      fail($sformatf("port 0 locked again %0d ns after losing lock, before the hunt could pass the other offsets", locks[0] / 1000));
+    ingress[0].finish_event();
+    wait_sync(4'b0001, 3.0, "the loss of lock");
+    count_expect(REG_UNC, 8, "UNC0");
+    count_expect(REG_CORR, 0, "CORR0");
     register_expect(REG_STATUS, 32'h0000_00F0);
   endtask
 
@@ -1209,7 +1299,8 @@ module xcdr_tb;
     check_quiet_counts(4'b0011);
 
     // ln_tx held low, with requests queued behind it
-    for (int p = 0; p < 2; p++) mark[p] = ingress[p].frame_start.size();
+    // an open frame may still be cut, so it belongs to the window
+    for (int p = 0; p < 2; p++) mark[p] = ingress[p].frame_start.size() - (rx_open[p] && rx_supers[p] > 0);
     short_ok = 1;
     tx_ready_mode = 2;
     wait_ns(300.0);
@@ -1283,6 +1374,15 @@ module xcdr_tb;
     count_expect(REG_UNDERRUN, egress[0].idle_supers - idle_before, "UNDERRUN0");
     count_expect(REG_UNDERRUN + 1, 0, "UNDERRUN1");
     count_expect(REG_FRDROP, 0, "FRDROP0");
+
+    // port 1 frame cut short on ln_rx, the port realigns to the next sof
+    while (mapper[1].words.size() < 8 || mapper[1].words.size() > 57) wait_odu(1);
+    $display("port 1 frame cut after %0d words", 65 - mapper[1].words.size());
+    egress[1].start_hunt(mapper[1].restart(), 1);
+    egress[1].count_from_ps = now_ps();
+    wait_sync(4'b0010, 2.0, "the cut frame");
+    wait_ns(500.0);
+    count_expect(REG_LNDROP, 0, "LNDROP");
   endtask
 
   task automatic run_reset_pin();
@@ -1305,10 +1405,11 @@ module xcdr_tb;
     judge = 0;
     ready_rules = 0;
     set_client_strict(0);
+    forget_tx_calendar();
     mapper_on = 0;
     for (int p = 0; p < 4; p++) begin
       rx_open[p] = 0;
-      ingress[p].start_hunt(2, 0);
+      ingress[p].stop();
       egress[p].stop();
     end
     rst_n = 0;
@@ -1336,6 +1437,9 @@ module xcdr_tb;
     drops_expected = 0;
 
     // traffic again
+    // The clients ran on through the reset and stop before the enable, so
+    // each new stream starts at a block boundary.
+    client_on = 0;
     register_write(REG_MODE, 32'h0000_0031);
     wait_odu(80);
     port_line = 4'b0011;
@@ -1457,8 +1561,9 @@ module xcdr_tb;
     set_client_strict(1);
     wait_ns(300.0);
 
-    // port 1 back, then off and on again inside 64 cycles
+    // port 1 back on a new client stream, then off and on again inside 64 cycles
     set_client_strict(0);
+    client_on[1] = 0;
     register_write(REG_MODE, 32'h0000_0031);
     port_line[1] = 1;
     wait_odu(80);
@@ -1478,7 +1583,7 @@ module xcdr_tb;
       config_wait(on_number, response);
     end
     wait_odu(100);
-    start_port(1, 1, 0);
+    join_port(1, 1);
     wait_sync(4'b0011, 3.0, "the quick disable and enable");
     set_client_strict(1);
     wait_ns(500.0);
@@ -1613,7 +1718,7 @@ module xcdr_tb;
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (test_name == "m16_lock") watchdog_us = 45.0;
+    if (test_name == "m16_lock") watchdog_us = 75.0;
     wait_ns(1.0);
     case (test_name)
       "workload":    run_workload();
