@@ -103,7 +103,9 @@ On ``cl_rx`` the block takes the calendar phase from ``cl_rx_tag`` of the
 first valid word after reset, or after the first port is enabled from
 standby. A valid word whose tag differs from the expected slot is a
 mismatch. Four mismatches in a row realign the calendar to the tag of the
-fourth and increment ``REALIGN``. Words of disabled ports are ignored.
+fourth and increment ``REALIGN``. The three mismatched words before it are
+dropped, so a port that was hunting may need one more pass over the bit
+offsets. Words of disabled ports are ignored.
 
 On ``cl_tx`` the block drives the slots in port order. An enabled port's
 slot is valid from the first word of its first codeword, which follows
@@ -139,7 +141,10 @@ next four carry one 257b block:
        (ignored on ``cl_rx``)
 
 On ``cl_rx`` the first valid word after reset gives the port parity from
-its tag, and a block starts in the word after the port's invalid slot. On
+its tag, and a block starts in the word after the port's invalid slot.
+The client must send whole blocks: a block cut short, or extra invalid
+slots, is outside this interface (the block then delivers error blocks
+until the pattern holds again). On
 ``cl_tx`` port 0's invalid slot is slot 0 and port 1's is slot 1, and a
 disabled port has ``valid`` low in all five slots.
 
@@ -224,9 +229,11 @@ the raw words, which is compared with the constant syndrome of PN-2112.
   codewords. A miss returns to the hunt at the next word.
 * Lock: four matches in a row give lock. Eight uncorrectable codewords in
   a row drop it, and the hunt restarts at the next bit offset.
-* After a mode change into M16 the hunt starts at offset 0 and tries the
-  offset held before the change next, then the offsets in order. After
-  ``rst_n`` it starts at offset 0.
+* After a mode change into M16, a core restart or a port enable, the hunt
+  starts at offset 0 and tries the held offset next, then the offsets in
+  order. The held offset is that of the port's last lock. ``rst_n`` clears
+  it to 0 and the hunt starts at offset 0. An offset of 0 or 1 is not
+  tried twice.
 
 A full hunt is 66 x 63 words, about 20 us. A client at codeword alignment
 locks within about 0.8 us.
@@ -298,7 +305,10 @@ their words are dropped. All bits are low while ``rst_n`` is low, during a
 mode change or restart, and until the core has left reset.
 
 ``ln_tx`` serves the non-empty port queues and the response queue in
-turn, one word each. When an ingress queue has no room for the next
+turn, one word each. A disabled port sends nothing. The last word of a
+frame's superblock also carries the start of the next one, so while a
+port has lost lock its open frame waits on ``ln_tx`` and continues with
+the superblocks after relock. When an ingress queue has no room for the next
 superblock, the rest of that frame is dropped and counted in ``FRDROP``,
 and the port restarts at the next frame. The mapper may then see a frame
 shorter than 65 words.
@@ -456,8 +466,9 @@ Mode change and restarts
 ------------------------
 
 A mode change, a core restart and a line restart run the same sequence in
-``clk_odu``. All ``ln_rx_ready`` bits are low and ``ln_tx`` sends only
-configuration responses while it runs.
+``clk_odu``. All ``ln_rx_ready`` bits are low while it runs. ``ln_tx``
+may finish port words already on their way during the first 8 cycles and
+then sends only configuration responses.
 
 1. Hold the line interface and wait 8 cycles for words in flight.
 2. Reset the line side of both queues and, except for a line restart, the
