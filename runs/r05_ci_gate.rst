@@ -36,6 +36,71 @@ The cell count rose from 78,757 (r04) to 87,796, almost all in
 five queue writes are done. Two ports can finish superblocks one to four
 cycles apart, and one shared write sequencer had cut the earlier one.
 
+.. list-table:: Cells by unit, mapped on the hierarchical design (flat synthesis merges 4,037 more)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``ig_fire`` (lock, syndrome, buffer, four trappers, correction)
+     - 15,629
+     - 1,420
+   * - ``ig_gear``
+     - 13,756
+     - 2,170
+   * - ``ig_xcode``
+     - 13,524
+     - 2,587
+   * - ``eg_ungear``
+     - 13,109
+     - 2,752
+   * - ``eg_xcode``
+     - 11,574
+     - 2,882
+   * - ``eg_fenc``
+     - 3,962
+     - 481
+   * - ``core_cnt``
+     - 3,171
+     - 598
+   * - ``ig_dscr``
+     - 2,938
+     - 504
+   * - ``eg_scr``
+     - 2,760
+     - 493
+   * - ``eg_fifo``
+     - 2,197
+     - 385
+   * - ``cfg``
+     - 2,170
+     - 358
+   * - ``eg_out``
+     - 1,937
+     - 457
+   * - ``ig_fifo``
+     - 1,791
+     - 341
+   * - ``ln_tx``
+     - 1,536
+     - 272
+   * - ``ig_in``
+     - 1,046
+     - 482
+   * - others (``ln_rx``, ``mode_ctl``, ``core_ctl``, ``ck_mux``, gates)
+     - 730
+     - 252
+   * - total
+     - 91,833
+     - 16,434
+
+The five units that hold a superblock or its blocks per port (``ig_gear``,
+``ig_xcode``, ``eg_ungear``, ``eg_xcode`` and the trappers' per-port
+loops) carry most of the excess over the planned 50,000. Each holds four
+port contexts of about 500 bits with their load muxes, which the
+time-sliced calendar needs because the ports' superblocks complete at
+independent phases.
+
 .. list-table:: Setup WNS at SS after global placement, ideal clocks (ps)
    :header-rows: 1
 
