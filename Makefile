@@ -2,7 +2,7 @@ SHELL     := /bin/bash
 DESIGN    := xcdr
 BUILD     ?= build/$(DESIGN)
 THREADS   ?= 4
-TRAP_PAR  ?= 40
+TRAP_PAR  ?= 48
 STUB      ?=
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
@@ -19,13 +19,16 @@ SDC_FILES := $(wildcard flow/sdc/$(DESIGN)_*.sdc)
 FLOW_LIB  := $(wildcard flow/lib/*.tcl)
 OR_RUN     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place ci ci-function ci-place ci-early check-floorplan check-floorplan-bad eco clean FORCE
+.PHONY: all synth floorplan place cts route finish ci ci-function ci-place ci-early check-floorplan check-floorplan-bad eco clean FORCE
 
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).gds
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, not when a file is only touched.
@@ -46,6 +49,15 @@ $(BUILD)/place/inputs.md5: $(BUILD)/floorplan/$(DESIGN).odb flow/settings.tcl fl
 		flow/place.tcl flow/scan.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
 	$(call stamp)
 
+$(BUILD)/cts/inputs.md5: $(BUILD)/place/$(DESIGN).odb flow/settings.tcl flow/cts.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/route/inputs.md5: $(BUILD)/cts/$(DESIGN).odb flow/settings.tcl flow/route.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/final/inputs.md5: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/finish.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+	$(call stamp)
+
 # STAGES
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.md5
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
@@ -61,6 +73,39 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.md5
 		REPORT_MODE=$$mode $(OR_RUN) flow/place.tcl > $(BUILD)/place/report_$$mode.log 2>&1 || exit 1; \
 		head -1 $(BUILD)/place/timing_$$mode.rpt; \
 	done
+
+# Each stage is reported in one session per mode and corner (setup at slow, hold at fast),
+# the two corners of a mode side by side.
+define mode_reports
+	for mode in $(MODES); do \
+		for corner in slow fast; do \
+			REPORT_MODE=$$mode REPORT_CORNER=$$corner $(OR_RUN) $(1) > $(2)/report_$${mode}_$$corner.log 2>&1 & \
+		done; \
+		wait; \
+		for corner in slow fast; do head -4 $(2)/timing_$${mode}_$$corner.rpt || exit 1; done; \
+	done
+endef
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.md5
+	time CTS_STEP=tree $(OR_RUN) flow/cts.tcl > $(BUILD)/cts/tree.log 2>&1 || { tail -20 $(BUILD)/cts/tree.log; exit 1; }
+	for mode in $(MODES); do \
+		time CTS_STEP=repair REPAIR_MODE=$$mode $(OR_RUN) flow/cts.tcl > $(BUILD)/cts/repair_$$mode.log 2>&1 || { tail -20 $(BUILD)/cts/repair_$$mode.log; exit 1; }; \
+		grep "after repair" $(BUILD)/cts/repair_$$mode.log; \
+	done
+	$(call mode_reports,flow/cts.tcl,$(BUILD)/cts)
+
+# Detailed routing may take more threads than the other stages when the machine is quiet.
+DRT_THREADS ?= $(THREADS)
+export DRT_THREADS
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.md5
+	time ROUTE_STEP=global $(OR_RUN) flow/route.tcl > $(BUILD)/route/global.log 2>&1 || { tail -20 $(BUILD)/route/global.log; exit 1; }
+	time ROUTE_STEP=detailed $(OR_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	$(call mode_reports,flow/route.tcl,$(BUILD)/route)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.md5
+	time $(OR_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -20 $(BUILD)/final/finish.log; exit 1; }
+	$(call mode_reports,flow/finish.tcl,$(BUILD)/final)
 
 # CI GATE
 # Synthesis, floorplan and global placement, failing on unconstrained endpoints,
@@ -101,8 +146,18 @@ check-floorplan-bad:
 		echo "check_floorplan passed a rotated macro"; exit 1; \
 	else grep FAIL $(BUILD)/bad/check.log; echo "check_floorplan failed as expected"; fi
 
-eco:
-	$(OR_RUN) flow/eco.tcl
+# ECO on the final database. ECO_SCRIPT names the edits; without it the round repairs
+# timing in ECO_MODE.
+ECO_SCRIPT ?=
+ECO_MODE  ?= m32
+export ECO_SCRIPT ECO_MODE
+
+$(BUILD)/eco/inputs.md5: $(BUILD)/final/$(DESIGN).gds flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(ECO_SCRIPT) FORCE
+	$(call stamp,ECO_SCRIPT=$(ECO_SCRIPT) ECO_MODE=$(ECO_MODE))
+
+eco: $(BUILD)/eco/inputs.md5
+	time $(OR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	$(call mode_reports,flow/eco.tcl,$(BUILD)/eco)
 
 # CI
 # Each step runs even when an earlier one fails; the last line counts them.
@@ -129,4 +184,54 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/ci $(BUILD)/bad $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/ci $(BUILD)/bad $(BUILD)/eco \
+		$(BUILD)/cts $(BUILD)/route $(BUILD)/final
+
+# SIMULATION CHECKS
+# Each check writes $(CHECKS)/NAME/result.txt: FIGURE lines, then PASS or FAIL. The
+# netlist comes from the final database; SIM_STAGE=place runs them before routing.
+# Each -bad target plants a fault in a copy and passes only if the check fails on it.
+SIM_STAGE  ?= final
+SIM_ODB    ?= $(BUILD)/$(SIM_STAGE)/$(DESIGN).odb
+SIM_CHAINS ?= $(BUILD)/place/scan_chains.txt
+CHECKS     := $(BUILD)/checks
+SIM_NET    := --odb $(SIM_ODB) --netlist-folder $(CHECKS)/netlist
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-switch check-switch-bad \
+	check-latency check-latency-bad
+
+define expect_fail
+	@if $(2); then echo "$(1) passed a planted fault"; exit 1; fi
+	@tail -1 $(CHECKS)/$(1)/result.txt | grep -q "^FAIL: .*$(3)" || { echo "$(1) failed for another reason"; exit 1; }
+	@echo "$(1) failed as expected"
+endef
+
+check-scan:
+	python3 scripts/sim/check_scan.py $(SIM_NET) --chains $(SIM_CHAINS) --out $(CHECKS)/scan
+
+check-scan-bad:
+	$(call expect_fail,scan_bad,python3 scripts/sim/check_scan.py $(SIM_NET) --chains $(SIM_CHAINS) \
+		--fault tests/cases/scan_cut.txt --out $(CHECKS)/scan_bad,chain 5)
+
+check-xprop:
+	python3 scripts/sim/check_xprop.py $(SIM_NET) --case tests/cases/xprop_reset.txt --out $(CHECKS)/xprop
+
+check-xprop-bad:
+	$(call expect_fail,xprop_bad,python3 scripts/sim/check_xprop.py $(SIM_NET) --case tests/cases/xprop_reset.txt \
+		--fault tests/cases/xprop_xsource.txt --out $(CHECKS)/xprop_bad,ln_tx_valid=x)
+
+check-switch:
+	python3 scripts/sim/check_switch.py $(SIM_NET) --case tests/cases/switch_20.txt --out $(CHECKS)/switch
+
+check-switch-bad:
+	$(call expect_fail,switch_bad,python3 scripts/sim/check_switch.py $(SIM_NET) --case tests/cases/switch_bad.txt \
+		--fault tests/cases/switch_or.txt --out $(CHECKS)/switch_bad,mux phases under)
+
+check-latency:
+	python3 scripts/sim/check_latency.py --case tests/cases/latency_m16.txt --trap-par $(TRAP_PAR) --out $(CHECKS)/latency
+
+# TRAP_PAR 32 misses the bound in the cycle table. The RTL's 6-bit search count also
+# wraps at its 66 cycles, so the run fails on corrupted superblocks as well.
+check-latency-bad:
+	$(call expect_fail,latency_bad,python3 scripts/sim/check_latency.py --case tests/cases/latency_m16.txt \
+		--trap-par 32 --out $(CHECKS)/latency_bad,\(over the bound\|corrupted\))

@@ -239,9 +239,12 @@ select changes, and rises only after the mux reports ``clk_fc16``.
 M16 latency
 -----------
 
-A client word must reach the ingress queue within 232 cycles (273 ns). The
-worst word is the first of a codeword with a nonzero slip. Cycle 0 is the
-cycle in which it is registered in ``ig_in``.
+A client word must reach the ingress queue within 232 cycles (273 ns). A
+word counts from the cycle it is registered in ``ig_in`` to the write of
+its last bit into ``u_igf0`` and ``u_igf1``.
+
+The first word of a codeword waits longest for the decoder. With a
+nonzero slip its codeword is complete at cycle 128.
 
 .. list-table::
    :header-rows: 1
@@ -251,61 +254,39 @@ cycle in which it is registered in ``ig_in``.
    * - 128
      - the codeword's last bits are registered in ``ig_in``
    * - 129
-     - bit slip and PN removal
-   * - 130
      - final syndrome
    * - 131
      - trapper loaded with ``s x^40886 mod g``
    * - 175
-     - search done after 2112 / 48 = 44 cycles
-   * - 179
-     - first read of word 0, at the port's next slot
-   * - 207
+     - search done after ceil(2102 / 48) = 44 cycles
+   * - 176
+     - read of word 0, at the port's next slot
+   * - 204
      - read of word 7 (eight reads, one per slot)
-   * - 210
+   * - 206
      - block 7 corrected and restored
-   * - 211
+   * - 207
      - descrambled
-   * - 213
+   * - 209
      - superblock coded (two stages)
-   * - 215
-     - last queue write of the superblock
+   * - 210 to 222
+     - the superblock's five queue writes, after those of any port that
+       finished just before
 
-.. list-table:: Search length and worst latency
-   :header-rows: 1
+Two more effects set the worst word. A word that carries the end of
+block 7 and the start of block 8 (and likewise 15/16 and 23/24) is
+finished only with the next superblock, about 32 cycles later. And
+``ig_gear`` writes the superblocks of ports that finish close together in
+turn, so a port's last write can wait up to 12 cycles. The latency check
+on the RTL (run r08) measured a worst word of 239 cycles at TRAP_PAR 40
+and 231 at 48. TRAP_PAR is therefore 48, the only value that meets the
+bound with the measured worst word. The margin is one cycle.
 
-   * - TRAP_PAR
-     - search cycles
-     - worst word
-     - margin to 232
-   * - 32
-     - 66
-     - 237
-     - -5
-   * - 40
-     - 53
-     - 224
-     - 8
-   * - 44
-     - 48
-     - 219
-     - 13
-   * - 48
-     - 44
-     - 215
-     - 17
-
-TRAP_PAR 32 misses the bound, so it must be 40 or more. Within that, it is
-set nearest the planned size at the first synthesis. Every allowed value
-gives more cells than planned, so TRAP_PAR is 40 (runs/ records the
-counts).
-
-The bound is met at the queue write. The last word of superblock ``k``
-also carries the first bits of superblock ``k+1``, so it leaves on
-``ln_tx`` only after that superblock is coded, about 32 cycles later. The
-testbench therefore times the bits of that shared word by the
-superblock's fourth word, and the latency script on the netlist times
-every word at the queue write.
+The last word of superblock ``k`` also carries the first bits of
+superblock ``k+1``, so it leaves on ``ln_tx`` only after that superblock
+is coded. The testbench times the bits of that shared word by the
+superblock's fourth word, with 12 ``clk_odu`` cycles allowed for the
+crossing, and the latency check times every word at the queue write.
 
 Fire decoding
 -------------

@@ -26,7 +26,7 @@ module ig_trap #(
     localparam       CYCLES     = (STEPS + TRAP_PAR - 1) / TRAP_PAR;
     localparam       BASES      = (TRAP_PAR + 7) / 8;
     localparam       LAST_STEPS = STEPS - (CYCLES - 1) * TRAP_PAR;
-    localparam [5:0] LAST_COUNT = CYCLES[5:0] - 6'd1;
+    localparam [6:0] LAST_COUNT = CYCLES[6:0] - 7'd1;
 
     localparam [31:0] GEN = 32'h00A0_0805;
 
@@ -37,12 +37,12 @@ module ig_trap #(
     endfunction
 
     reg [31:0] trap;           // T0 x^t for the first step t of this cycle
-    reg [31:0] trap_prev;
+    reg [18*BASES-1:0] held;   // bits 31 to 25 and 10 to 0 of each base product
     reg        busy;
     reg        finish;
     reg        zero;
     reg        found;
-    reg [5:0]  count;
+    reg [6:0]  count;               // search cycles, up to 66 at TRAP_PAR 32
     reg [5:0]  index;
     reg [4:0]  base_word;      // line position of step t
     reg [6:0]  base_bit;
@@ -61,12 +61,9 @@ module ig_trap #(
     );
 
     // BASE PRODUCTS
-    // The trap register runs one cycle past a trap, because a hold on it would sit at the end of the
-    // search path. The previous value is kept instead and feeds the products once a trap is found.
-    wire [31:0]         source = found ? trap_prev : trap;
     wire [32*BASES-1:0] base;
 
-    assign base[31:0] = source;
+    assign base[31:0] = trap;
 
     genvar b;
     generate
@@ -75,7 +72,7 @@ module ig_trap #(
                 .WIDTH  (32),
                 .POWER  (8*b)
             ) u_base (
-                .in     (source),
+                .in     (trap),
                 .out    (base[32*b +: 32])
             );
         end
@@ -141,7 +138,18 @@ module ig_trap #(
     wire hit_any = |group_hit;
 
     // SEARCH
-    wire [6:0] base_next = base_bit + TRAP_PAR[6:0];
+    // The trap register runs one cycle past a trap, so that only the register feeds the products
+    // and the late hit stays off its enable. The result is formed from the base products of the
+    // trap cycle, kept in held. Seven steps carry only bits 31 to 25 and 10 to 0 into the pattern.
+    wire [6:0]          base_next = base_bit + TRAP_PAR[6:0];
+    reg  [18*BASES-1:0] held_next;
+    integer c;
+
+    always @* begin
+        for (c = 0; c < BASES; c = c + 1) begin
+            held_next[18*c +: 18] = {base[32*c+25 +: 7], base[32*c +: 11]};
+        end
+    end
 
     always @(posedge clk) begin
         if (rst | ~en) begin
@@ -158,20 +166,20 @@ module ig_trap #(
             trap      <= start_value;
             zero      <= ~|syn;
             found     <= 1'b0;
-            count     <= 6'd0;
+            count     <= 7'd0;
             base_word <= 5'd0;
             base_bit  <= 7'd0;
             cw_half   <= half;
             cw_first  <= first;
         end else if (busy) begin
-            count <= count + 6'd1;
+            count <= count + 7'd1;
             if (hit_any) begin
                 found <= 1'b1;
                 index <= {hit_group, hit_step};
             end
             if (!found) begin
                 trap      <= step[32*TRAP_PAR +: 32];
-                trap_prev <= trap;
+                held      <= held_next;
                 prev_word <= base_word;
                 prev_bit  <= base_bit;
                 if (base_next >= 7'd66) begin
@@ -192,10 +200,10 @@ module ig_trap #(
     integer n;
 
     always @* begin
-        trap_base = source;
+        trap_base = {held[11 +: 7], 14'd0, held[0 +: 11]};
         for (h = 1; h < BASES; h = h + 1) begin
             if (index[5:3] == h[2:0]) begin
-                trap_base = base[32*h +: 32];
+                trap_base = {held[18*h+11 +: 7], 14'd0, held[18*h +: 11]};
             end
         end
         trap_step = trap_base;

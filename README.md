@@ -4,7 +4,7 @@ Sausalito-XCDR (`xcdr`) is the 16GFC/32GFC transcoder with Fire-code FEC
 termination of an OTN storage-extension mapper. One block serves four
 16GFC ports (M16, 850 MHz) or two 32GFC ports (M32, 1062.5 MHz) on one
 time-sliced pipeline. In M16 it terminates the (2112,2080) Fire code of
-each port with a 40-position parallel error trapper per port. In both
+each port with a 48-position parallel error trapper per port. In both
 modes it transcodes the client stream into 513b superblocks and gears
 them onto a 128-bit line bus at 625 MHz, and on egress it does the
 reverse. It is one flat ASAP7 block with seven `fakeregfile_128x64`
@@ -32,7 +32,7 @@ Figures come from the runs named, at commit FIGURES_COMMIT.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | bench workload |
-| M16 latency, client word to ingress queue | at most 232 cycles | 240 cycles to `ln_tx` incl. 12 `clk_odu` cycles of crossing allowance; 222 at the queue write in the cycle table | bench m16_burst; queue-write script open |
+| M16 latency, client word to ingress queue | at most 232 cycles | 231 cycles at the queue write (TRAP_PAR 48) | r08 (check-latency) |
 | setup at SS, 5% OCV, m32 | 0 ps | +72.6 ps after global placement, ideal clocks | r05 |
 | setup at SS, 5% OCV, m16 | 0 ps | -65.4 ps after global placement, ideal clocks (trapper loop) | r05 |
 | setup at SS, shift | 0 ps | +348.4 ps after global placement, ideal clocks | r05 |
@@ -75,7 +75,7 @@ floorplan and scan targets.
 Closed at FIGURES_COMMIT:
 
 - Specification, interface, review table and integration notes.
-- Full RTL of every unit, TRAP_PAR 40.
+- Full RTL of every unit, TRAP_PAR 48 (set by the latency check, run r08).
 - Testbench and reference model: RESULT_BENCH.
 - Mode constraints m32, m16 and shift; `signoff --early` passes
   constrained, exceptions and sdc on the placed database.
