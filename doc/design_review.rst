@@ -6,7 +6,8 @@ design work started, and the cases below were worked through by reading
 and arithmetic. R1 to R14 come from the first review and S1 to S5 from a
 second one. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A row whose
-test has not run yet is marked open.
+test has not run yet, or fails, is marked open. The bench runs named
+here pass on the RTL at the commit the README gives.
 
 First review
 ------------
@@ -29,8 +30,8 @@ First review
      - Cycle table from 128; partial line words written under the mask as
        soon as their superblock is complete; TRAP_PAR set by the table
        first (40 or more).
-     - bench run m16_burst (latency of every word at ``ln_tx``); latency
-       script on the final netlist (open)
+     - check-latency on the RTL: 231 cycles at TRAP_PAR 48, 239 at 40
+       (run r08); bench run m16_burst (every word at ``ln_tx``)
    * - R2
      - PN-2112 restarts at each codeword, which only this block can find,
        so the client PCS bank can neither remove nor apply it and M16 never
@@ -76,7 +77,8 @@ First review
      - high
      - One AO22 for both legs; switch run at zero delay on the final
        netlist; STA pulse-width check.
-     - mode-switch script on the final netlist (open)
+     - check-switch on the netlist (open: the 20-switch harness gives no
+       verdict yet); planted OR-mux fault caught by check-switch-bad
    * - R8
      - Mux, DFT mux, root gate and unit gate in series plus the tree to the
        far corners give 370 to 500 ps of insertion.
@@ -114,7 +116,8 @@ First review
        miss ``scan_clk`` and break their chains.
      - medium
      - Every ``ck_mux`` flop is non-scan.
-     - floorplan and scan check in CI; scan shift simulation (open)
+     - floorplan and scan check in CI (no ``ck_mux`` flop in a chain);
+       check-scan shifts all 12 chains of the placed netlist
    * - R14
      - At a pre-FEC error ratio of 1e-5 a saturating 32-bit count stops in
        8.6 hours.
