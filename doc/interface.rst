@@ -500,7 +500,7 @@ STATUS bit 1 is set from step 1 until step 5 ends.
      - lock and decoder state, registers, counts
    * - port disable
      - that port's state and queues in both domains
-     - other ports
+     - other ports, the port's held bit offset
 
 No port takes a word while the logic behind it is in reset. After any
 reset the block takes the calendar phase from the stream again and each

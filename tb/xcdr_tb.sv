@@ -678,7 +678,7 @@ module xcdr_tb;
   endtask
 
   task automatic wait_line_idle();
-    longint limit = now_ps() + 10_000_000;
+    longint limit = now_ps() + 10_000_000 + 2_000 * raw_data.size();
     while (raw_data.size() > 0 || request_queue.size() > 0 || pending.size() > 0) begin
       @(negedge clk_odu);
       if (now_ps() > limit) fail("line requests not drained");
@@ -795,7 +795,7 @@ module xcdr_tb;
   endtask
 
   // Polls STATUS until the ports lock; fails once a poll taken after the limit still misses one.
-  task automatic wait_lock(bit [3:0] ports, longint start_ps, longint limit_ps [4], output longint lock_ps [4]);
+  task automatic wait_lock(bit [3:0] ports, longint start_ps, longint limit_ps [4], real gap_ns, output longint lock_ps [4]);
     bit [31:0] status;
     bit [7:0] number;
     bit [127:0] response;
@@ -817,9 +817,15 @@ module xcdr_tb;
             fail($sformatf("port %0d not locked %0d ns after the start of the hunt", p, (issued - start_ps) / 1000));
         end
       end
-      if (!done) wait_ns(150.0);
+      if (!done && gap_ns > 0.0) wait_ns(gap_ns);
     end
   endtask
+
+  // Latest lock of a hunt that reaches the right offset in the given dwell,
+  // with 48 cycles for the pipeline and the STATUS synchronizer.
+  function automatic longint hunt_limit(int dwells);
+    return longint'((dwells * 63 * 4 + 3 * 128 + 48) * fc16_ps);
+  endfunction
 
   // CHANGES AND RESTARTS
   // Common frame of a mode change, core restart and line restart: the
@@ -1143,7 +1149,7 @@ module xcdr_tb;
     limits[1] = limits[0];
     limits[2] = longint'((66 * 63 * 4 + 4 * 128 + 160) * fc16_ps);
     limits[3] = limits[2];
-    wait_lock(4'hF, end_ps, limits, locks);
+    wait_lock(4'hF, end_ps, limits, 150.0, locks);
     for (int p = 0; p < 4; p++) $display("port %0d locked again within %0d ns", p, locks[p] / 1000);
     wait_sync(4'hF, 3.0, "the change back to M16");
   endtask
@@ -1185,7 +1191,7 @@ module xcdr_tb;
     // and the hunt then passes that offset once. The bound therefore runs
     // from the shift and allows one more dwell than a full hunt.
     for (int p = 0; p < 4; p++) limits[p] = shift_ps - end_ps + longint'((67 * 63 * 4 + 4 * 128 + 128) * fc16_ps);
-    wait_lock(4'hF, end_ps, limits, locks);
+    wait_lock(4'hF, end_ps, limits, 150.0, locks);
     for (int p = 0; p < 4; p++) $display("port %0d locked within %0d ns", p, locks[p] / 1000);
     wait_sync(4'hF, 4.0, "lock");
     wait_ns(1500.0);
@@ -1213,7 +1219,7 @@ module xcdr_tb;
     ingress[0].floor_at_next();
     register_expect(REG_STATUS, 32'h0000_00E0);
     limits[0] = longint'((67 * 63 * 4 + 6 * 128) * fc16_ps);
-    wait_lock(4'b0001, lost_ps, limits, locks);
+    wait_lock(4'b0001, lost_ps, limits, 150.0, locks);
     $display("port 0 locked again within %0d ns", locks[0] / 1000);
     if (locks[0] < longint'(64 * 63 * 4 * fc16_ps))
       fail($sformatf("port 0 locked again %0d ns after losing lock, before the hunt could pass the other offsets", locks[0] / 1000));
@@ -1452,27 +1458,60 @@ module xcdr_tb;
   endtask
 
   task automatic run_reset_core();
-    int offsets [4] = '{2, 3, 1, 4};
+    int offsets [4] = '{5, 3, 2, 1};
     longint end_ps;
+    longint start_ps;
     longint limits [4];
     longint locks [4];
     tx_ready_mode = 1;
     tx_ready_percent = 90;
-    bring_up(0, 4'hF, offsets);
-    wait_sync(4'hF, 25.0, "the change to M16");
-    set_client_strict(1);
+    power_on();
+    mode_change(0, 4'hF, offsets, end_ps);
+
+    // restart before the first lock
+    // No port has locked since rst_n, so every hunt runs through the
+    // offsets in order and a port at offset k locks in dwell k+1.
+    core_restart(0, 4'hF, end_ps);
+    for (int p = 0; p < 4; p++) limits[p] = hunt_limit(offsets[p] + 1);
+    wait_lock(4'hF, end_ps, limits, 0.0, locks);
+    for (int p = 0; p < 4; p++) $display("port %0d at offset %0d locked within %0d ns of the first restart", p, offsets[p], locks[p] / 1000);
+    wait_sync(4'hF, 5.0, "the first core restart");
+
+    // restart in mid-traffic, the kept offset is tried first or right after offset 0
     raw_send(3'd6, 0, 3);
     wait_ns(300.0);
     core_restart(0, 4'hF, end_ps);
-    // The kept offset is tried first or right after offset 0.
-    for (int p = 0; p < 4; p++) limits[p] = longint'((2 * 63 * 4 + 4 * 128 + 160) * fc16_ps);
-    wait_lock(4'hF, end_ps, limits, locks);
+    for (int p = 0; p < 4; p++) limits[p] = hunt_limit(2);
+    wait_lock(4'hF, end_ps, limits, 0.0, locks);
     for (int p = 0; p < 4; p++) $display("port %0d locked again within %0d ns", p, locks[p] / 1000);
     check_resume(4'hF, end_ps, 3.0, "the core restart");
     wait_ns(500.0);
     register_expect(REG_MODE, 32'h0000_00F0);
     count_expect(REG_LNDROP, 3, "LNDROP across the core restart");
     for (int p = 0; p < 4; p++) count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d", p));
+
+    // port 0 off and on again, it keeps its offset like the others
+    mapper_on[0] = 0;
+    wait_odu(8);
+    set_client_strict(0);
+    ingress[0].start_hunt(2, 0);
+    egress[0].stop();
+    register_write(REG_MODE, 32'h0000_00E0);
+    port_line[0] = 0;
+    wait_odu(100);
+    ingress[0].stop();
+    start_ps = now_ps();
+    expect_sof[0] = 1;
+    register_write(REG_MODE, 32'h0000_00F0);
+    port_line[0] = 1;
+    join_port(0, 0);
+    limits[0] = now_ps() - start_ps + hunt_limit(2);
+    wait_lock(4'b0001, start_ps, limits, 0.0, locks);
+    $display("port 0 locked within %0d ns of its enable", locks[0] / 1000);
+    wait_sync(4'b0001, 3.0, "the enable of port 0");
+    set_client_strict(1);
+    wait_ns(500.0);
+    register_expect(REG_STATUS, 32'h0000_00F0);
   endtask
 
   task automatic run_reset_line();
@@ -1713,12 +1752,19 @@ module xcdr_tb;
     register_expect(REG_MODE, 32'h0000_0021);
     register_expect(REG_STATUS, 32'h0000_0001);
     for (int a = 16'h10; a <= 16'h22; a++) count_expect(16'(a), 0, $sformatf("register %04h", a));
+
+    // unused tags until LNDROP passes bit 14
+    drops_expected = 0;
+    for (int n = 0; n < 3; n++) raw_send(3'(4 + n), 1'(n), 5500);
+    wait_line_idle();
+    count_expect(REG_LNDROP, drops_expected, "LNDROP after a long run of unused tags");
   endtask
 
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "m16_lock") watchdog_us = 75.0;
+    if (test_name == "config") watchdog_us = 60.0;
     wait_ns(1.0);
     case (test_name)
       "workload":    run_workload();
