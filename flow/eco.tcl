@@ -1,16 +1,135 @@
 source flow/settings.tcl
-set db_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/place/$design.odb"}]
+set db_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/final/$design.odb"}]
 set db_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/eco/$design.odb"}]
-source flow/setup.tcl
-source flow/lib/odb.tcl
-file mkdir [file dirname $db_out]
+set spef_in [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/final/$design.spef"}]
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "m32"}]
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : ""}]
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "slow"}]
+set out [file dirname $db_out]
+file mkdir $out
 
-# EDITS
-if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
-    source $::env(ECO_SCRIPT)
+source flow/lib/odb.tcl
+source flow/lib/timing.tcl
+source flow/lib/corners.tcl
+source flow/lib/report.tcl
+source flow/lib/nets.tcl
+
+# MODE REPORT
+if {$mode ne ""} {
+    read_corners $db_out $corner
+    set ::clock_tree_built 1
+    read_sdc [mode_sdc $mode]
+    set_propagated_clock [all_clocks]
+    extract_spef $out/${design}_${mode}_$corner.spef
+    file delete $out/${design}_${mode}_$corner.spef
+    write_mode_report $out/timing_${mode}_$corner.rpt eco $mode $corner
+    exit
 }
 
-# SUPPLIES
+read_corners $db_in
+
+# A placed database takes the edits alone; a routed one goes through the routed round below.
+set routed 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+if {!$routed} {
+    if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+        source $::env(ECO_SCRIPT)
+    }
+    global_connect
+    write_db $db_out
+    exit
+}
+
+# TIMING
+# The final SPEF is read for both corners, because extraction in this session would drop
+# the router's patches from the database that is written at the end.
+set ::clock_tree_built 1
+read_sdc [mode_sdc $eco_mode]
+set_propagated_clock [all_clocks]
+foreach corner_name {slow fast} {
+    read_spef -corner $corner_name $spef_in
+}
+lassign [corner_slack slow max] setup
+lassign [corner_slack fast min] hold
+puts [format "before the edits: setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# OPEN THE ROUTING
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+remove_fillers
+set masters_before [dict create]
+foreach inst [[block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [dict create]
+foreach net [[block] getNets] {
+    dict set nets_before [$net getName] [net_signature $net]
+}
+global_route -start_incremental
+
+# EDITS
+# Without ECO_SCRIPT the round repairs timing in ECO_MODE. SI stays out of setup in the
+# functional modes, as in the stages.
+if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+    source $::env(ECO_SCRIPT)
+} elseif {$eco_mode eq "shift"} {
+    repair_timing -hold -hold_margin 5
+} else {
+    set_false_path -setup -to [get_pins -hierarchical */SI]
+    repair_design
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 5
+}
 global_connect
 
+# Unchanged cells are locked through legalization, so only new and resized cells move.
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or moved are destroyed, so the router takes them again.
+set touched 0
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "nets touched: $touched"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# DETAILED ROUTE
+set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : $threads}]
+detailed_route -output_drc $out/drc.rpt -verbose 1
+set_thread_count $threads
+
+# FILL
+set fillers {}
+foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
 write_db $db_out
+write_def [file rootname $db_out].def

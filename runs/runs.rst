@@ -63,3 +63,21 @@ pins (see r02).
      - -65.4
      - +348.4
      - per-port gearbox store (+9k cells); trapper select is the m16 path
+   * - r06
+     - r04's placed database, clock tree and m32 repair
+     - 80,157
+     - 187.49 x 133.92
+     -
+     - +9.4 (tree)
+     - -434.9 (tree)
+     - +336.4 (tree)
+     - clock cells fixed under the pins, mux flops off the tree, repair in one session per mode
+   * - r07
+     - r06's database, global and detailed route
+     - 80,393
+     - 187.49 x 133.92
+     -
+     - +10.1 (global route)
+     -
+     -
+     - scan_se buffered by tiles before global routing, KLayout given real paths

@@ -1,0 +1,91 @@
+source flow/settings.tcl
+set out $build_dir/route
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : ""}]
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "slow"}]
+set detail_threads [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : $threads}]
+file mkdir $out
+
+source flow/lib/odb.tcl
+source flow/lib/timing.tcl
+source flow/lib/corners.tcl
+source flow/lib/report.tcl
+source flow/lib/nets.tcl
+
+# MODE REPORT
+if {$mode ne ""} {
+    read_corners $out/$design.odb $corner
+    set ::clock_tree_built 1
+    read_sdc [mode_sdc $mode]
+    set_propagated_clock [all_clocks]
+    extract_spef $out/${design}_${mode}_$corner.spef
+    file delete $out/${design}_${mode}_$corner.spef
+    write_mode_report $out/timing_${mode}_$corner.rpt route $mode $corner
+    exit
+}
+
+# GLOBAL ROUTE
+if {$step eq "global"} {
+    read_corners $build_dir/cts/$design.odb
+    set ::clock_tree_built 1
+    read_sdc [mode_sdc m32]
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+    # SCAN ENABLE
+    # One AND2 drives all 14,810 SE pins (15 pF), and repair_design leaves the net alone even
+    # with the case analysis on scan_mode lifted. It gets a two-level buffer tree by tiles.
+    if {[llength [[[block] findNet scan_se] getITerms]] > 100} {
+        set leaves [buffer_by_tiles scan_se 10.0 BUFx4f_ASAP7_75t_R scan_se_leaf]
+        set branches [buffer_by_tiles scan_se 45.0 BUFx12f_ASAP7_75t_R scan_se_branch]
+        [[block] findInst u_scan_se] swapMaster [[ord::get_db] findMaster AND2x6_ASAP7_75t_R]
+        puts "scan_se buffers: $leaves leaves, $branches branches"
+        global_connect
+        detailed_placement
+    }
+
+    pin_access
+    global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 30 -verbose
+    estimate_parasitics -global_routing
+    lassign [corner_slack slow max] setup
+    lassign [corner_slack fast min] hold
+    puts [format "global route: setup %.1f ps, hold %.1f ps" $setup $hold]
+
+    # Repaired on global-route parasitics, SI left out of setup as in the tree stage.
+    set_false_path -setup -to [get_pins -hierarchical */SI]
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+    global_connect
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+
+    estimate_parasitics -global_routing
+    lassign [corner_slack slow max] setup
+    lassign [corner_slack fast min] hold
+    puts [format "after repair: setup %.1f ps, hold %.1f ps" $setup $hold]
+    check_placement -verbose
+    write_db $out/${design}_grt.odb
+
+    # Detailed routing starts only near timing closure; a deeper miss goes back to the tree or placement.
+    if {$setup < -50.0} {
+        error [format "setup %.1f ps at global route, detailed route not started" $setup]
+    }
+    exit
+}
+
+# DETAILED ROUTE
+read_corners $out/${design}_grt.odb
+set_thread_count $detail_threads
+detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
+set_thread_count $threads
+check_antennas -report_file $out/antenna.rpt
+
+write_db $out/$design.odb
