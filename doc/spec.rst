@@ -90,8 +90,12 @@ Insertion budget
 
 Insertion is measured from the clock pin at SS with the mux and gates
 included. The client PCS bank's tree is 350 ps, and both blocks are timed
-to the pin clocks, so we aim for 350 ps from below and treat 300 ps as the
-floor of the window (see Port timing).
+to the pin clocks, so the core clock aims for 350 ps from below and treats
+300 ps as the floor of the window (see Port timing). ``clk_odu`` has only
+the 350 ps ceiling, since the mapper's side is timed with 800 ps budgets
+against our own arrival. Insertion and skew are measured at the registers;
+the ``ck_mux`` flops sit on the raw pin clocks before the tree and are
+left out.
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +109,11 @@ floor of the window (see Port timing).
    * - root gate
      - 40
    * - trunk, three stages with wire on M5 and up
-     - 130
+     - 150
    * - leaf gate or leaf buffer
      - 45
    * - total
-     - 295
+     - 315
 
 The clock path uses SLVT cells and the macros' clock pins hang on the
 register tree. Skew is at most 80 ps per clock in m16 and m32.
@@ -382,8 +386,9 @@ Floorplan
   on M4.
 * ``ck_mux``, the DFT muxes and the root gate sit under the clock pins,
   and the trunk runs from there to the centre.
-* Signals use M1 to M7. M8 and M9 carry a power mesh fed from block pins
-  on M9, with M5 and M6 straps down to the rails and over the macros.
+* Signals use M1 to M7 (M1 inside the cells, routing on M2 to M7). M8 and
+  M9 carry a power mesh fed from block pins on M9, with M5 and M6 straps
+  down to the rails and over the macros.
 
 Power
 -----
