@@ -235,3 +235,31 @@ check-latency:
 check-latency-bad:
 	$(call expect_fail,latency_bad,python3 scripts/sim/check_latency.py --case tests/cases/latency_m16.txt \
 		--trap-par 32 --out $(CHECKS)/latency_bad,\(over the bound\|corrupted\))
+
+# PIN-CLOCK PORT CHECK
+# The west ports against the pin clocks behind the client bank's tree, one session per
+# functional mode and corner on a database with a clock tree. Two sessions run at a time.
+PIN_ODB     ?= $(BUILD)/cts/$(DESIGN).odb
+PIN_RUN      = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads 2 -exit
+
+.PHONY: check-pin-ports check-pin-ports-bad
+
+define pin_ports
+	mkdir -p $(2); rm -f $(2)/figures_*.txt $(2)/result.txt; \
+	for mode in m32 m16; do \
+		for corner in slow fast; do \
+			PIN_ODB=$(PIN_ODB) PIN_OUT=$(2) CLIENT_LATENCY=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+				$(PIN_RUN) scripts/check_pin_ports.tcl > $(2)/$${mode}_$$corner.log 2>&1 & \
+		done; \
+		wait; \
+	done; \
+	PIN_OUT=$(2) CLIENT_LATENCY=$(1) $(PIN_RUN) scripts/check_pin_ports.tcl > $(2)/verdict.log 2>&1; \
+	cat $(2)/result.txt && test "$$(tail -1 $(2)/result.txt)" = PASS
+endef
+
+check-pin-ports:
+	@$(call pin_ports,350,$(CHECKS)/pin_ports)
+
+# A client tree of 450 ps moves the bank's edges later, which must cost cl_tx hold or cl_rx setup.
+check-pin-ports-bad:
+	$(call expect_fail,pin_ports_bad,$(call pin_ports,450,$(CHECKS)/pin_ports_bad),\(cl_tx hold\|cl_rx setup\) -[0-9])

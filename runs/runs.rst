@@ -81,3 +81,12 @@ pins (see r02).
      -
      -
      - scan_se buffered by tiles before global routing, KLayout given real paths
+   * - r09
+     - r06's database, west ports against the pin clocks (350 ps client tree, 225 ps at FF)
+     - 80,157
+     - 187.49 x 133.92
+     -
+     - -0.9 (cl_tx hold at FF)
+     - +0.9 (cl_tx hold at FF)
+     -
+     - check-pin-ports fails on cl_tx hold, which the sign-off SDC overstates by about 27 ps at FF
