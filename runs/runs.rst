@@ -81,6 +81,15 @@ pins (see r02).
      -
      -
      - scan_se buffered by tiles before global routing, KLayout given real paths
+   * - r08
+     - RTL, check-latency at TRAP_PAR 40, 44 and 48
+     -
+     -
+     -
+     -
+     -
+     -
+     - worst M16 word 239, 235 and 231 cycles against 232: TRAP_PAR 48
    * - r09
      - r06's database, west ports against the pin clocks (350 ps client tree, 225 ps at FF)
      - 80,157
@@ -90,3 +99,12 @@ pins (see r02).
      - +0.9 (cl_tx hold at FF)
      -
      - check-pin-ports fails on cl_tx hold, which the sign-off SDC overstates by about 27 ps at FF
+   * - r10
+     - RTL at TRAP_PAR 48, make place
+     - 89,646
+     - 199.58 x 142.56
+     - 54.0%
+     - +46.2
+     - +65.9
+     - +348.4
+     - placed timing met in every mode with ideal clocks

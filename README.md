@@ -20,31 +20,36 @@ in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement exist. Clock tree synthesis, routing, GDS and the
-whole `signoff` run have not been done yet, so every layout and timing
-target below that needs them is open.
+The design is **not signed off**. The RTL, the testbench, the mode
+constraints and the flow through placement are complete, and placement
+meets setup in every mode with ideal clocks. The clock tree and routing
+stages exist and were run on an earlier netlist (runs r06 and r07), but
+detailed routing, the GDS and the whole `signoff` run have not been done
+on this RTL, so every target that needs them is open.
 
 ## Targets
 
-Figures come from the runs named, at commit FIGURES_COMMIT.
+Figures come from the runs named, on the RTL of commit 1fc0bdf unless the
+run says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | bench workload |
-| M16 latency, client word to ingress queue | at most 232 cycles | 231 cycles at the queue write (TRAP_PAR 48) | r08 (check-latency) |
-| setup at SS, 5% OCV, m32 | 0 ps | +72.6 ps after global placement, ideal clocks | r05 |
-| setup at SS, 5% OCV, m16 | 0 ps | -65.4 ps after global placement, ideal clocks (trapper loop) | r05 |
-| setup at SS, shift | 0 ps | +348.4 ps after global placement, ideal clocks | r05 |
-| hold at SS and FF | 0 ps | not run | open |
-| clock skew per clock, m16 and m32 | at most 80 ps | not built | open |
-| insertion from the pin | at most 350 ps (window 300 to 350) | not built | open |
-| SLVT share | at most 35% | 8.3% after synthesis | r05 |
+| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | bench workload (CI) |
+| M16 latency, client word to ingress queue | at most 232 cycles | 231 cycles at the queue write, TRAP_PAR 48 | r08 (check-latency) |
+| setup at SS, 5% OCV, m32 | 0 ps | +46.2 ps placed, ideal clocks | r10 |
+| setup at SS, 5% OCV, m16 | 0 ps | +65.9 ps placed, ideal clocks | r10 |
+| setup at SS, shift | 0 ps | +348.4 ps placed, ideal clocks | r10 |
+| hold at SS and FF | 0 ps | +13.5 ps in m32 after the tree on the r04 netlist; m16 and shift repaired only on a copy | r06, open |
+| clock skew per clock, m16 and m32 | at most 80 ps | 43.1 ps (clk_fc32 and clk_fc16), 38.6 ps (clk_odu), r04 netlist, placement parasitics | r06, open |
+| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 307 ps mean, 285 to 328; clk_fc16 311 ps; clk_odu 217 ps; r04 netlist | r06, open |
+| west ports against the pin clocks | 0 ps | cl_tx hold -0.9 ps in m32 at FF | r09, open |
+| SLVT share | at most 35% | 7.6% after synthesis | r10 |
 | standby standard-cell power | at most 15% of M32 load | not run | open |
 | static IR drop per rail | at most 2.5% | not run | open |
-| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | ck_mux unit bench only; netlist script open | open |
-| placed instances (estimate) | about 50,000 | 87,796 cells after synthesis | r05 |
-| utilization at floorplan | 54% | 53.0% (die 203.9 x 146.9 um) | r05 |
+| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | netlist harness gives no verdict yet; the OR-mux fault is caught | open |
+| scan, 12 chains | balanced within one flop | 1,391 flops in each of the 12; shift simulation passed on the r04 netlist (1,234 and 1,235) | r10; check-scan on r04 |
+| placed instances (estimate) | about 50,000 | 89,646 cells after synthesis | r10 |
+| utilization at floorplan | 54% | 54.0% (die 203.90 x 146.88 um, core 199.58 x 142.56 um) | r10 |
 
 ## Tools
 
@@ -72,23 +77,31 @@ floorplan and scan targets.
 
 ## Closed and open
 
-Closed at FIGURES_COMMIT:
+Closed at commit 1fc0bdf:
 
-- Specification, interface, review table and integration notes.
-- Full RTL of every unit, TRAP_PAR 48 (set by the latency check, run r08).
-- Testbench and reference model: RESULT_BENCH.
-- Mode constraints m32, m16 and shift; `signoff --early` passes
-  constrained, exceptions and sdc on the placed database.
-- Floorplan, power grid, 12 scan chains and placement within 5% of the
-  period in every functional mode.
+- Specification, interface, review table (R1 to R14, S1 to S5) and
+  integration notes.
+- Full RTL of every unit, TRAP_PAR 48.
+- Testbench and reference model: all 11 runs pass (seeds 1 to 16 checked),
+  99.6% of lines and 99.0% of branches covered.
+- Mode constraints m32, m16 and shift; `signoff --early` passes lock,
+  placement, constrained, exceptions and sdc on the placed database.
+- Floorplan, power grid, 12 scan chains and placement, with setup met in
+  every mode at placement (ideal clocks).
+- Own checks: floorplan and scan (in CI), scan shift, four-state reset,
+  M16 latency, west ports against the pin clocks; each is seen to fail on
+  a planted fault.
 
-Open:
+Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- Clock tree, routing, GDS, ECO stage and the whole `signoff` run.
-- The project's own scripts (scan shift, four-state reset, mode switch,
-  latency at the queue write, skew and insertion, SLVT, utilization,
-  standby power) and the west-port check against the pin clocks.
-- The cell count is about 76% over the planned 50,000. Every TRAP_PAR
-  value allowed by the latency table is above it; the per-port
-  superblock stores of the transcoders and the egress ungearbox are the
-  largest units.
+- Mutants: 25 of 30 caught over all modules against a bar of 26; the five
+  survivors and why no legal input shows them are in `signoff/pending`.
+- `cl_tx` hold against the client bank's tree misses by 0.9 ps in m32.
+- Clock tree, routing, GDS and the whole `signoff` run on this RTL, the
+  ECO round, the hand-off views, IR drop, standby power and the
+  20-switch netlist run.
+- The cell count is 79% over the planned 50,000. Every TRAP_PAR value the
+  latency allows is above it; the per-port superblock stores of the
+  gearbox, the transcoders and the egress ungearbox are the largest units
+  (run r05).
+- RTL freeze has not been declared.
