@@ -117,7 +117,8 @@ First review
      - medium
      - Every ``ck_mux`` flop is non-scan.
      - floorplan and scan check in CI (no ``ck_mux`` flop in a chain);
-       check-scan shifts all 12 chains of the placed netlist
+       check-scan shifts all 12 chains of 1,391 flops of the placed
+       netlist (run r10)
    * - R14
      - At a pre-FEC error ratio of 1e-5 a saturating 32-bit count stops in
        8.6 hours.

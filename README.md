@@ -47,7 +47,8 @@ run says otherwise.
 | standby standard-cell power | at most 15% of M32 load | not run | open |
 | static IR drop per rail | at most 2.5% | not run | open |
 | mode switching, 20 switches | phases at least 470 ps, resume within 2 us | netlist harness gives no verdict yet; the OR-mux fault is caught | open |
-| scan, 12 chains | balanced within one flop | 1,391 flops in each of the 12; shift simulation passed on the r04 netlist (1,234 and 1,235) | r10; check-scan on r04 |
+| scan, 12 chains | balanced within one flop | 1,391 flops in each of the 12, every chain shifted in simulation | r10, check-scan |
+| control outputs after reset | none unknown | none unknown from rst_n rising; ready bits up at clk_odu cycle 29 | r10, check-xprop |
 | placed instances (estimate) | about 50,000 | 89,646 cells after synthesis | r10 |
 | utilization at floorplan | 54% | 54.0% (die 203.90 x 146.88 um, core 199.58 x 142.56 um) | r10 |
 
