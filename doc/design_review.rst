@@ -85,7 +85,8 @@ First review
      - high
      - Insertion budget per stage, SLVT clock path, trunk on M5 and up,
        gates cloned at the leaves.
-     - insertion and skew script after clock tree synthesis (open)
+     - clock tree report per mode (run r11): skew 59 ps, insertion
+       337 ps mean but up to 360 ps at the latest registers (open)
    * - R9
      - A registered ``ln_tx_ready`` learns of a refused word a cycle late
        and either loses it or halves the bus.
@@ -155,7 +156,9 @@ Second review
      - high
      - Insertion held between 300 and 350 ps, and the west ports checked
        again against the pin clocks with 350 ps of external latency.
-     - pin-clock port script after clock tree synthesis (open)
+     - check-pin-ports: met on the r11 tree (worst ``cl_tx`` hold
+       +14.7 ps), missed by 0.9 ps on the 307 ps tree of r09; open until
+       the routed layout is checked
    * - S3
      - A port disabled and enabled again with the mode unchanged joined the
        queued words of one frame to a later frame and sent wrong bits to

@@ -108,3 +108,12 @@ pins (see r02).
      - +65.9
      - +348.4
      - placed timing met in every mode with ideal clocks
+   * - r11
+     - r10's database, make cts, check-pin-ports
+     - 101,119 instances
+     - 199.58 x 142.56
+     - 58.5%
+     - -33.8 (hold +14.7)
+     - -5.0 (hold +14.7)
+     - +338.8 (hold +14.3)
+     - insertion 337 ps mean, skew 59 ps; west ports pass against the pin clocks

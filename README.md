@@ -22,8 +22,8 @@ in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 The design is **not signed off**. The RTL, the testbench, the mode
 constraints and the flow through placement are complete, and placement
-meets setup in every mode with ideal clocks. The clock tree and routing
-stages exist and were run on an earlier netlist (runs r06 and r07), but
+meets setup in every mode with ideal clocks. The clock tree has been built
+on this RTL (run r11); routing ran only on an earlier netlist (r07), and
 detailed routing, the GDS and the whole `signoff` run have not been done
 on this RTL, so every target that needs them is open.
 
@@ -39,10 +39,11 @@ run says otherwise.
 | setup at SS, 5% OCV, m32 | 0 ps | +46.2 ps placed, ideal clocks | r10 |
 | setup at SS, 5% OCV, m16 | 0 ps | +65.9 ps placed, ideal clocks | r10 |
 | setup at SS, shift | 0 ps | +348.4 ps placed, ideal clocks | r10 |
-| hold at SS and FF | 0 ps | +13.5 ps in m32 after the tree on the r04 netlist; m16 and shift repaired only on a copy | r06, open |
-| clock skew per clock, m16 and m32 | at most 80 ps | 43.1 ps (clk_fc32 and clk_fc16), 38.6 ps (clk_odu), r04 netlist, placement parasitics | r06, open |
-| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 307 ps mean, 285 to 328; clk_fc16 311 ps; clk_odu 217 ps; r04 netlist | r06, open |
-| west ports against the pin clocks | 0 ps | cl_tx hold -0.9 ps in m32 at FF | r09, open |
+| setup at SS after the clock tree | 0 ps | m32 -33.8 ps, m16 -5.0 ps, shift +338.8 ps (placement parasitics) | r11, open |
+| hold at FF | 0 ps | m32 +14.7 ps, m16 +14.7 ps, shift +14.3 ps after the tree (placement parasitics) | r11 |
+| clock skew per clock, m16 and m32 | at most 80 ps | 58.8 ps (clk_fc32, clk_fc16), 23.2 ps (clk_odu), placement parasitics | r11 |
+| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 337.4 ps mean, 300.8 to 359.6; clk_fc16 341.4, 304.7 to 363.5; clk_odu 228.8 | r11, open (latest registers over 350) |
+| west ports against the pin clocks | 0 ps | worst cl_tx hold +14.7 ps (m32), all four checks met in both modes | r11 (r09 missed by 0.9 ps on an earlier tree) |
 | SLVT share | at most 35% | 7.6% after synthesis | r10 |
 | standby standard-cell power | at most 15% of M32 load | not run | open |
 | static IR drop per rail | at most 2.5% | not run | open |
@@ -90,14 +91,15 @@ Closed at commit 1fc0bdf:
 - Floorplan, power grid, 12 scan chains and placement, with setup met in
   every mode at placement (ideal clocks).
 - Own checks: floorplan and scan (in CI), scan shift, four-state reset,
-  M16 latency, west ports against the pin clocks; each is seen to fail on
-  a planted fault.
+  M16 latency, west ports against the pin clocks (passes on the r11
+  tree); each is seen to fail on a planted fault.
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
 - Mutants: 25 of 30 caught over all modules against a bar of 26; the five
   survivors and why no legal input shows them are in `signoff/pending`.
-- `cl_tx` hold against the client bank's tree misses by 0.9 ps in m32.
+- Setup after the clock tree misses by 33.8 ps (m32) and 5.0 ps (m16),
+  and the core tree's latest registers exceed 350 ps of insertion.
 - Clock tree, routing, GDS and the whole `signoff` run on this RTL, the
   ECO round, the hand-off views, IR drop, standby power and the
   20-switch netlist run.
