@@ -29,7 +29,7 @@ whose RTL is the same, and gave the same figures after global placement.
    * - mode
      - WNS
      - TNS
-     - target (issue of the first placement)
+     - target for the first placement
    * - m32, clk_fc32
      - +46.2
      - 0
