@@ -61,10 +61,10 @@ def body(result):
         falling_first = types[chain[0]].startswith("SDFL")
         expected.append((len(chain), len(chain) - 1 - int(falling_first), inverting % 2))
 
-    cells = simlib.cell_library(folder, netlist)
+    cells = simlib.verilator_library(folder, netlist)
     sources = [cells, simlib.MACRO_MODEL, netlist, os.path.join(simlib.SIM_DIR, "scan_tb.v")]
     shifts = max(length for length, _, _ in expected) + COMPARED + 16
-    log = simlib.icarus(folder, "scan_tb", sources, timeout=3600, plusargs=["+shifts=%d" % shifts])
+    log = simlib.verilator(folder, "scan_tb", sources, timeout=1200, plusargs=["+shifts=%d" % shifts])
 
     idle = simlib.tagged(log, "IDLE")
     samples = simlib.tagged(log, "S")

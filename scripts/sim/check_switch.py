@@ -48,13 +48,14 @@ def body(result):
     folder = arguments.out
     original = simlib.write_netlist(arguments.odb, arguments.netlist_folder)
     netlist = simlib.netlist_copy(original, folder, arguments.fault)
-    cells = simlib.cell_library(folder, netlist)
+    cells = simlib.verilator_library(folder, netlist)
     instance, pin = case["mux_output"].split()
     with open(os.path.join(folder, "mux_probe.vh"), "w") as out:
         out.write("`define MUX_OUTPUT dut.\\%s .%s\n" % (instance, pin))
-    sources = ["-I", folder, cells, simlib.MACRO_MODEL, netlist, os.path.join(simlib.SIM_DIR, "switch_tb.v")]
+    sources = [cells, simlib.MACRO_MODEL, netlist, os.path.join(simlib.SIM_DIR, "switch_tb.v")]
     plusargs = ["+%s=%s" % (key, case[key]) for key in ("seed", "switches", "settle", "limit_ns")]
-    log = simlib.icarus(folder, "switch_tb", sources, timeout=int(case["timeout"]), plusargs=plusargs)
+    log = simlib.verilator(folder, "switch_tb", sources, includes=[folder], timeout=int(case["timeout"]),
+                           plusargs=plusargs)
 
     end = simlib.tagged(log, "END")
     if not end:

@@ -75,6 +75,10 @@ def cell_library(folder, netlist=None):
                 raise CheckError("flop outputs in %s not found for the clock-to-output delay" % name)
         for flavour in FLAVOURS:
             text.append(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, body))
+    return write_library(path, text, netlist)
+
+
+def write_library(path, text, netlist):
     known = set(re.findall(r"^module\s+(\w+)", "".join(text), re.M))
 
     # Physical-only cells carry no signal pins and get empty modules.
@@ -89,6 +93,80 @@ def cell_library(folder, netlist=None):
         out.write("".join(text))
     os.replace(path + ".tmp", path)
     return path
+
+
+# Verilator takes no UDPs and leaves the $setuphold delayed nets undriven, so the kit
+# modules keep their gate primitives and the UDPs become behavioural flops and latches.
+UDP_MODELS = {
+    "altos_dff": "always @(posedge {clk}) {state} <= {d};",
+    "altos_dff_r": "always @(posedge {clk} or posedge {r}) {state} <= {r} ? 1'b0 : {d};",
+    "altos_dff_s": "always @(posedge {clk} or posedge {s}) {state} <= {s} ? 1'b1 : {d};",
+    "altos_dff_sr_0": "always @(posedge {clk} or posedge {s} or posedge {r}) {state} <= {r} ? 1'b0 : {s} ? 1'b1 : {d};",
+    "altos_dff_sr_1": "always @(posedge {clk} or posedge {s} or posedge {r}) {state} <= {s} ? 1'b1 : {r} ? 1'b0 : {d};",
+    "altos_latch": "always_latch if ({clk}) {state} <= {d};",
+}
+UDP_PINS = {
+    "altos_dff": ("q", "v", "clk", "d", "xcr"),
+    "altos_dff_r": ("q", "v", "clk", "d", "r", "xcr"),
+    "altos_dff_s": ("q", "v", "clk", "d", "s", "xcr"),
+    "altos_dff_sr_0": ("q", "v", "clk", "d", "s", "r", "xcr"),
+    "altos_dff_sr_1": ("q", "v", "clk", "d", "s", "r", "xcr"),
+    "altos_latch": ("q", "v", "clk", "d"),
+}
+
+
+# The ports stay visible in a trace and the internal nets do not.
+def two_state_cell(name, body):
+    function = body.split("// Timing")[0].replace("delayed_", "")
+    ports = set()
+    for names in re.findall(r"^\s*(?:input|output)\s+([^;]+);", function, re.M):
+        ports.update(item.strip() for item in names.split(","))
+    lines = []
+    for line in function.splitlines():
+        stripped = line.strip()
+        if stripped.startswith("reg notifier") or re.match(r"altos_dff_\w*err\b", stripped):
+            continue
+        declared = re.match(r"wire\s+([^;]+);", stripped)
+        if declared:
+            names = [item.strip() for item in declared.group(1).split(",")]
+            names = [item for item in names if item not in ports and not item.startswith("xcr")]
+            if names:
+                lines.append("\twire %s;" % ", ".join(names))
+            continue
+        udp = re.match(r"(altos_\w+)\s*\((.*)\);", stripped)
+        if udp:
+            if udp.group(1) not in UDP_MODELS:
+                raise CheckError("no two-state model for %s in %s" % (udp.group(1), name))
+            pins = dict(zip(UDP_PINS[udp.group(1)], [item.strip() for item in udp.group(2).split(",")]))
+            state = pins["q"] + "_state"
+            lines.append("\treg %s;" % state)
+            lines.append("\t" + UDP_MODELS[udp.group(1)].format(state=state, **pins))
+            lines.append("\tassign %s = %s;" % (pins["q"], state))
+            continue
+        lines.append(line)
+        if re.match(r"\s*(input|output)\b", line):
+            ports_end = len(lines)
+    lines.insert(ports_end, "\t/*verilator tracing_off*/")
+    body = "\n".join(line for line in lines if line.strip())
+    return "module %s %s\n\t/*verilator tracing_on*/\nendmodule\n" % (name, body)
+
+
+def verilator_library(folder, netlist=None):
+    """Two-state, zero-delay kit models for Verilator, in every threshold flavour."""
+    kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, "asap7_cells_2state.v")
+    models = []
+    for name in KIT_FILES:
+        with open(os.path.join(kit, name)) as source:
+            text = source.read()
+        for cell, body in re.findall(r"^module\s+(\w+)\s*(\(.*?)^endmodule", text, re.M | re.S):
+            models.append((cell, two_state_cell(cell, body)))
+    text = ["`timescale 1ns/1ps\n"]
+    for flavour in FLAVOURS:
+        for cell, model in models:
+            text.append(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, model))
+    return write_library(path, text, netlist)
 
 
 def used_cells(netlist):
@@ -207,10 +285,10 @@ def read_case(path):
 
 
 # SIMULATION
-def run(command, log, timeout):
+def run(command, log, timeout, environment=None):
     with open(log, "w") as out:
         try:
-            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, env=environment)
         except subprocess.TimeoutExpired:
             raise CheckError("%s timed out after %d s (log %s)" % (os.path.basename(command[0]), timeout, log))
     if done.returncode != 0:
@@ -227,6 +305,28 @@ def icarus(folder, top, sources, defines=(), parameters=(), timeout=3600, plusar
     command += ["-I", SIM_DIR] + list(sources)
     run(command, os.path.join(folder, "compile.log"), 900)
     return run(["vvp", "-n", binary] + list(plusargs), os.path.join(folder, "sim.log"), timeout)
+
+
+def verilator_build(folder, top, sources, includes=(), trace=False):
+    """The testbench built by Verilator; returns the path of the executable."""
+    jobs = os.environ.get("THREADS", "4")
+    build = os.path.join(folder, "obj_" + top)
+
+    # Testbench loops stay loops. Unrolled, the codeword tasks make one C++ function
+    # that takes gcc longer than the whole simulation.
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "--top-module", top, "--Mdir", build,
+               "-o", top, "--verilate-jobs", jobs, "--threads", "1", "--unroll-count", "4",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD"]
+    command += ["--trace-vcd", "--trace-underscore"] if trace else []
+    command += ["-I%s" % item for item in [SIM_DIR] + list(includes)] + list(sources)
+    run(command, os.path.join(folder, "verilate.log"), 1800)
+    run(["make", "-j", jobs, "-C", build, "-f", "V%s.mk" % top], os.path.join(folder, "compile.log"), 1800)
+    return os.path.join(build, top)
+
+
+def verilator(folder, top, sources, includes=(), timeout=3600, plusargs=()):
+    binary = verilator_build(folder, top, sources, includes)
+    return run([binary] + list(plusargs), os.path.join(folder, "sim.log"), timeout)
 
 
 def tagged(log, tag):
