@@ -15,6 +15,8 @@ RTL_FILES := $(foreach f,$(RTL_LIST),$(or $(if $(STUB),$(wildcard $(STUB)/$(notd
 export RTL_FILES
 
 MODES     := m32 m16 shift
+# m32 is repaired again last, because the later modes' hold buffers cost it slack.
+REPAIR_ORDER := m32 m16 shift m32
 SDC_FILES := $(wildcard flow/sdc/$(DESIGN)_*.sdc)
 FLOW_LIB  := $(wildcard flow/lib/*.tcl)
 OR_RUN     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
@@ -32,6 +34,7 @@ finish: $(BUILD)/final/$(DESIGN).gds
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, not when a file is only touched.
+# Each stage names the flow library files that its scripts source.
 define stamp
 	@mkdir -p $(@D)
 	@{ cat $(filter-out FORCE,$^) | md5sum; echo "$(1)"; } > $@.$$$$; \
@@ -42,20 +45,20 @@ $(BUILD)/synth/inputs.md5: $(RTL_FILES) design.json flow/settings.tcl flow/synth
 	$(call stamp,TRAP_PAR=$(TRAP_PAR) RTL=$(RTL_FILES))
 
 $(BUILD)/floorplan/inputs.md5: $(BUILD)/synth/$(DESIGN).v flow/settings.tcl flow/setup.tcl \
-		flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_LIB) FORCE
+		flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/lib/odb.tcl flow/lib/pins.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/place/inputs.md5: $(BUILD)/floorplan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl \
-		flow/place.tcl flow/scan.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+		flow/place.tcl flow/scan.tcl flow/lib/odb.tcl flow/lib/timing.tcl $(SDC_FILES) FORCE
 	$(call stamp)
 
 $(BUILD)/cts/inputs.md5: $(BUILD)/place/$(DESIGN).odb flow/settings.tcl flow/cts.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
-	$(call stamp)
+	$(call stamp,REPAIR_ORDER=$(REPAIR_ORDER))
 
 $(BUILD)/route/inputs.md5: $(BUILD)/cts/$(DESIGN).odb flow/settings.tcl flow/route.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
 	$(call stamp)
 
-$(BUILD)/final/inputs.md5: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/finish.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+$(BUILD)/final/inputs.md5: $(BUILD)/eco/$(DESIGN).odb flow/settings.tcl flow/finish.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
 	$(call stamp)
 
 # STAGES
@@ -88,9 +91,12 @@ endef
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.md5
 	time CTS_STEP=tree $(OR_RUN) flow/cts.tcl > $(BUILD)/cts/tree.log 2>&1 || { tail -20 $(BUILD)/cts/tree.log; exit 1; }
-	for mode in $(MODES); do \
-		time CTS_STEP=repair REPAIR_MODE=$$mode $(OR_RUN) flow/cts.tcl > $(BUILD)/cts/repair_$$mode.log 2>&1 || { tail -20 $(BUILD)/cts/repair_$$mode.log; exit 1; }; \
-		grep "after repair" $(BUILD)/cts/repair_$$mode.log; \
+	time CTS_STEP=trim $(OR_RUN) flow/cts.tcl > $(BUILD)/cts/trim.log 2>&1 || { tail -20 $(BUILD)/cts/trim.log; exit 1; }
+	grep "trim pass" $(BUILD)/cts/trim.log
+	first=1; pass=1; for mode in $(REPAIR_ORDER); do \
+		log=$(BUILD)/cts/repair_$${pass}_$$mode.log; \
+		time CTS_STEP=repair REPAIR_MODE=$$mode REPAIR_FIRST=$$first $(OR_RUN) flow/cts.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep "after repair" $$log; first=0; pass=$$((pass + 1)); \
 	done
 	$(call mode_reports,flow/cts.tcl,$(BUILD)/cts)
 
@@ -146,23 +152,35 @@ check-floorplan-bad:
 		echo "check_floorplan passed a rotated macro"; exit 1; \
 	else grep FAIL $(BUILD)/bad/check.log; echo "check_floorplan failed as expected"; fi
 
-# ECO on the final database. ECO_SCRIPT names the edits; without it the round repairs
-# timing in ECO_MODE.
+# ECO
+# Rounds on the routed database, each on the last one's database and SPEF: the clock
+# insertion trim, then timing repair one mode a round. A timing round with nothing to mend
+# passes the database on. ECO_SCRIPT names edits for the first round in place of these.
 ECO_SCRIPT ?=
-ECO_MODE  ?= m32
-export ECO_SCRIPT ECO_MODE
+ECO_MODES  ?= clocks m32 m16 shift
+export ECO_SCRIPT
 
-$(BUILD)/eco/inputs.md5: $(BUILD)/final/$(DESIGN).gds flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(ECO_SCRIPT) FORCE
-	$(call stamp,ECO_SCRIPT=$(ECO_SCRIPT) ECO_MODE=$(ECO_MODE))
+$(BUILD)/eco/inputs.md5: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(ECO_SCRIPT) FORCE
+	$(call stamp,ECO_SCRIPT=$(ECO_SCRIPT) ECO_MODES=$(ECO_MODES))
 
-eco: $(BUILD)/eco/inputs.md5
-	time $(OR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
+	@db=$(BUILD)/route/$(DESIGN).odb; round=1; \
+	for mode in $(ECO_MODES); do \
+		out=$(BUILD)/eco/round$$round/$(DESIGN).odb; mkdir -p $$(dirname $$out); \
+		time ECO_MODE=$$mode ECO_IN=$$db ECO_SPEF=$${db%.odb}.spef ECO_OUT=$$out \
+			$(OR_RUN) flow/eco.tcl > $(BUILD)/eco/round$${round}_$$mode.log 2>&1 || { tail -20 $(BUILD)/eco/round$${round}_$$mode.log; exit 1; }; \
+		grep -h "before the edits\|nothing to mend\|nets touched" $(BUILD)/eco/round$${round}_$$mode.log; \
+		db=$$out; round=$$((round + 1)); ECO_SCRIPT=; \
+	done; \
+	cp $$db $@; cp $${db%.odb}.spef $(BUILD)/eco/$(DESIGN).spef
 	$(call mode_reports,flow/eco.tcl,$(BUILD)/eco)
+
+eco: $(BUILD)/eco/$(DESIGN).odb
 
 # CI
 # Each step runs even when an earlier one fails; the last line counts them.
 SIGNOFF   ?= signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/ci/function -j $(THREADS)
@@ -187,54 +205,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/ci $(BUILD)/bad $(BUILD)/eco \
 		$(BUILD)/cts $(BUILD)/route $(BUILD)/final
 
-# SIMULATION CHECKS
-# Each check writes $(CHECKS)/NAME/result.txt: FIGURE lines, then PASS or FAIL. The
-# netlist comes from the final database; SIM_STAGE=place runs them before routing.
-# Each -bad target plants a fault in a copy and passes only if the check fails on it.
-SIM_STAGE  ?= final
-SIM_ODB    ?= $(BUILD)/$(SIM_STAGE)/$(DESIGN).odb
-SIM_CHAINS ?= $(BUILD)/place/scan_chains.txt
-CHECKS     := $(BUILD)/checks
-SIM_NET    := --odb $(SIM_ODB) --netlist-folder $(CHECKS)/netlist
-
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-switch check-switch-bad \
-	check-latency check-latency-bad
-
-define expect_fail
-	@if $(2); then echo "$(1) passed a planted fault"; exit 1; fi
-	@tail -1 $(CHECKS)/$(1)/result.txt | grep -q "^FAIL: .*$(3)" || { echo "$(1) failed for another reason"; exit 1; }
-	@echo "$(1) failed as expected"
-endef
-
-check-scan:
-	python3 scripts/sim/check_scan.py $(SIM_NET) --chains $(SIM_CHAINS) --out $(CHECKS)/scan
-
-check-scan-bad:
-	$(call expect_fail,scan_bad,python3 scripts/sim/check_scan.py $(SIM_NET) --chains $(SIM_CHAINS) \
-		--fault tests/cases/scan_cut.txt --out $(CHECKS)/scan_bad,chain 5)
-
-check-xprop:
-	python3 scripts/sim/check_xprop.py $(SIM_NET) --case tests/cases/xprop_reset.txt --out $(CHECKS)/xprop
-
-check-xprop-bad:
-	$(call expect_fail,xprop_bad,python3 scripts/sim/check_xprop.py $(SIM_NET) --case tests/cases/xprop_reset.txt \
-		--fault tests/cases/xprop_xsource.txt --out $(CHECKS)/xprop_bad,ln_tx_valid=x)
-
-check-switch:
-	python3 scripts/sim/check_switch.py $(SIM_NET) --case tests/cases/switch_20.txt --out $(CHECKS)/switch
-
-check-switch-bad:
-	$(call expect_fail,switch_bad,python3 scripts/sim/check_switch.py $(SIM_NET) --case tests/cases/switch_bad.txt \
-		--fault tests/cases/switch_or.txt --out $(CHECKS)/switch_bad,mux phases under)
-
-check-latency:
-	python3 scripts/sim/check_latency.py --case tests/cases/latency_m16.txt --trap-par $(TRAP_PAR) --out $(CHECKS)/latency
-
-# TRAP_PAR 32 misses the bound in the cycle table. The RTL's 6-bit search count also
-# wraps at its 66 cycles, so the run fails on corrupted superblocks as well.
-check-latency-bad:
-	$(call expect_fail,latency_bad,python3 scripts/sim/check_latency.py --case tests/cases/latency_m16.txt \
-		--trap-par 32 --out $(CHECKS)/latency_bad,\(over the bound\|corrupted\))
+include mk/sim.mk mk/reports.mk
 
 # PIN-CLOCK PORT CHECK
 # The west ports against the pin clocks behind the client bank's tree, one session per
@@ -263,3 +234,34 @@ check-pin-ports:
 # A client tree of 450 ps moves the bank's edges later, which must cost cl_tx hold or cl_rx setup.
 check-pin-ports-bad:
 	$(call expect_fail,pin_ports_bad,$(call pin_ports,450,$(CHECKS)/pin_ports_bad),\(cl_tx hold\|cl_rx setup\) -[0-9])
+
+# SIGN-OFF
+# Rebuilds the block to GDS, runs the signoff command whole, then every own check and its
+# planted fault, three checks at a time. A check's fault follows the check, and the
+# activity dumps come before the standby check that reads them. Every step runs even when an earlier one fails; the summary lists them all.
+OWN_CHECKS := check-scan check-xprop check-switch check-latency check-pin-ports \
+	check-clocks check-cells check-utilization power-activity,check-standby
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+.PHONY: signoff signoff-run own-checks
+
+signoff-run: finish
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	status=$$?; tail -1 $(BUILD)/signoff.log; exit $$status
+
+own-checks: finish
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/summary.txt; \
+	for job in $(OWN_CHECKS); do \
+		echo $$job | sed 's/\([^,]*\)/\1,\1-bad/g'; \
+	done | xargs -P 3 -I{} sh -c 'for step in $$(echo {} | tr , " "); do \
+		if $(MAKE) --no-print-directory $$step SIM_STAGE=final PIN_ODB=$(BUILD)/final/$(DESIGN).odb \
+				> $(CHECKS)/$$step.log 2>&1; then echo "PASS $$step"; else echo "FAIL $$step"; fi; \
+	done' | tee $(CHECKS)/summary.txt
+
+signoff: finish
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks; \
+	grep -q "^FAIL" $(CHECKS)/summary.txt && status=1; \
+	tail -1 $(BUILD)/signoff.log; sort -k2 $(CHECKS)/summary.txt; \
+	exit $$status

@@ -63,20 +63,42 @@ if {$step eq "tree"} {
     }
 
     set_wire_rc -clock -layer M5
-    clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
-        -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_enable
+    clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable \
+        -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
     attach_clocks [concat $macro_clocks $mux_clocks]
     report_cts -out_file $out/cts.rpt
+
+    # The builder puts two BUFx12f in series beside the root gate, ahead of its clock pin,
+    # which cost every gated register 15 ps of insertion. The nearer one is taken out.
+    bypass_buffer [lindex [clock_driver [[[block] findInst u_root_cg.u_icg] findITerm CLK]] 0]
     write_db $out/${design}_tree.odb
     exit
 }
 
+# INSERTION TRIM
+# Insertion is measured at the slow corner alone, in its own session, because with two
+# corners loaded the path arrivals mix them.
+if {$step eq "trim"} {
+    read_corners $out/${design}_tree.odb slow
+    set ::clock_tree_built 1
+    read_sdc [mode_sdc m32]
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    # m16 runs about 4 ps later through its leg of the mux, so the top leaves it room under 350.
+    trim_insertion clk_fc32 302.0 345.0 3
+    write_db $out/${design}_trim.odb
+    exit
+}
+
 # TIMING REPAIR
-# A session for each mode, m32 first on the new tree, then m16 and shift on its result. The
-# SDC is read once per session, because a second read in the tree session measured the mean
+# A session for each mode: m32 on the new tree, then m16 and shift on its result, then m32
+# again, because the hold buffers of the later modes cost m32 up to 38 ps (r11). The SDC is
+# read once per session, because a second read in the tree session measured the mean
 # arrival with the Fire exceptions already in place, which took over ten minutes in m32.
 set repair_mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "m32"}]
-read_corners [expr {$repair_mode eq "m32" ? "$out/${design}_tree.odb" : "$out/$design.odb"}]
+set first_pass [expr {[info exists ::env(REPAIR_FIRST)] && $::env(REPAIR_FIRST)}]
+read_corners [expr {$first_pass ? "$out/${design}_trim.odb" : "$out/$design.odb"}]
 set ::clock_tree_built 1
 read_sdc [mode_sdc $repair_mode]
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 source flow/settings.tcl
-set db_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/final/$design.odb"}]
+set db_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/route/$design.odb"}]
 set db_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/eco/$design.odb"}]
-set spef_in [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/final/$design.spef"}]
+set spef_in [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/route/$design.spef"}]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "m32"}]
 set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : ""}]
 set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "slow"}]
@@ -13,6 +13,7 @@ source flow/lib/timing.tcl
 source flow/lib/corners.tcl
 source flow/lib/report.tcl
 source flow/lib/nets.tcl
+source flow/lib/clock.tcl
 
 # MODE REPORT
 if {$mode ne ""} {
@@ -26,7 +27,10 @@ if {$mode ne ""} {
     exit
 }
 
-read_corners $db_in
+# The clock round measures insertion at the slow corner alone, because path arrivals mix
+# the corners of a session.
+set eco_corners [expr {$eco_mode eq "clocks" ? "slow" : "slow fast"}]
+read_corners $db_in $eco_corners
 
 # A placed database takes the edits alone; a routed one goes through the routed round below.
 set routed 0
@@ -47,22 +51,35 @@ if {!$routed} {
 }
 
 # TIMING
-# The final SPEF is read for both corners, because extraction in this session would drop
-# the router's patches from the database that is written at the end.
+# The SPEF of the input is read for both corners, because extraction in this session would
+# drop the router's patches from the database before it is written.
 set ::clock_tree_built 1
-read_sdc [mode_sdc $eco_mode]
+read_sdc [mode_sdc [expr {$eco_mode eq "clocks" ? "m32" : $eco_mode}]]
 set_propagated_clock [all_clocks]
-foreach corner_name {slow fast} {
+foreach corner_name $eco_corners {
     read_spef -corner $corner_name $spef_in
 }
 lassign [corner_slack slow max] setup
-lassign [corner_slack fast min] hold
+set hold 0.0
+if {$eco_mode ne "clocks"} {
+    lassign [corner_slack fast min] hold
+}
 puts [format "before the edits: setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# A round with nothing to mend passes the database on unchanged.
+set edits [expr {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""}]
+if {!$edits && $eco_mode ne "clocks" && $setup >= 0.0 && $hold >= 0.0} {
+    puts "nothing to mend in $eco_mode"
+    file copy -force $db_in $db_out
+    file copy -force $spef_in [file rootname $db_out].spef
+    exit
+}
 
 # OPEN THE ROUTING
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-remove_fillers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
 set masters_before [dict create]
 foreach inst [[block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -76,8 +93,13 @@ global_route -start_incremental
 # EDITS
 # Without ECO_SCRIPT the round repairs timing in ECO_MODE. SI stays out of setup in the
 # functional modes, as in the stages.
-if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+if {$edits} {
     source $::env(ECO_SCRIPT)
+} elseif {$eco_mode eq "clocks"} {
+    # One pass on the extracted tree: the core clock inside its window in m32, and the
+    # line clock's register-file pins near its registers.
+    trim_insertion clk_fc32 302.0 345.0 1
+    trim_insertion clk_odu 200.0 265.0 1
 } elseif {$eco_mode eq "shift"} {
     repair_timing -hold -hold_margin 5
 } else {
@@ -118,18 +140,12 @@ puts "nets touched: $touched"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # DETAILED ROUTE
-set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : $threads}]
-detailed_route -output_drc $out/drc.rpt -verbose 1
-set_thread_count $threads
-
-# FILL
-set fillers {}
-foreach vt $vt_tags {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+if {$touched > 0} {
+    set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : $threads}]
+    detailed_route -output_drc $out/drc.rpt -verbose 1
+    set_thread_count $threads
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
+# DATABASE
 write_db $db_out
-write_def [file rootname $db_out].def
+extract_spef [file rootname $db_out].spef

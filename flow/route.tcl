@@ -31,7 +31,11 @@ if {$step eq "global"} {
     read_sdc [mode_sdc m32]
     set_propagated_clock [all_clocks]
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    # M2 and M3 are held back further, because the detailed router spent its first pass of
+    # 30 minutes on 32,000 markers, most of them on the lower layers, at a flat 0.25 (r07).
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.2
 
     # SCAN ENABLE
     # One AND2 drives all 14,810 SE pins (15 pF), and repair_design leaves the net alone even
@@ -89,3 +93,4 @@ set_thread_count $threads
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/$design.odb
+extract_spef $out/$design.spef

@@ -1,9 +1,13 @@
 include = "signoff/xcdr.limits.toml"
 design = "design.json"
 
+# The logic checks can run on an earlier stage's database with -D stage=cts.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/xcdr/synth/xcdr.v"
-odb = "build/xcdr/final/xcdr.odb"
+odb = "build/xcdr/$stage/xcdr.odb"
 gds = "build/xcdr/final/xcdr.gds"
 
 [[mode]]
@@ -82,3 +86,7 @@ reason = "Count select, held from the request toggle until the acknowledge retur
 scheme = "qualified"
 from = ["snap_data*"]
 reason = "Count holding register, still from its copy until the next request."
+
+# M32 full load draws more than M16, so the drop is judged in m32, fed at the block's M9 pins.
+[power]
+mode = "m32"

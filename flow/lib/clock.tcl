@@ -182,3 +182,211 @@ proc move_instances {patterns x y} {
     }
     return $moved
 }
+
+# The clock cell that drives an input pin, and the input of that cell on its own clock
+# path, as a pair of odb objects; NULL where a port or nothing drives the pin.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set inst [$other getInst]
+            foreach pin {A CLK} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    return [list $inst $input]
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+# The clock cells above a sink, nearest first, up to the first that matches stop.
+proc clock_chain {iterm stop} {
+    set chain {}
+    while {[set driver [clock_driver $iterm]] ne "NULL"} {
+        lassign $driver inst iterm
+        if {[string match $stop [$inst getName]]} {
+            break
+        }
+        lappend chain $inst
+    }
+    return $chain
+}
+
+# A clock buffer ahead of a clock cell's input, beside it.
+proc delay_clock_cell {inst name} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK]
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+    set output [odb::dbNet_create [block] ${name}_clk]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+}
+
+# A clock pin taken off its leaf net and driven by a buffer of its own beside it, fed
+# from the net that feeds the leaf buffer.
+proc drive_from_parent {iterm name} {
+    lassign [clock_driver $iterm] leaf input
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $name]
+    set output [odb::dbNet_create [block] ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+}
+
+# Move the loads of a buffer onto its input net and delete it.
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Bring every register of the core tree inside [low, high] ps of insertion from port.
+# A late macro clock pin gets a buffer of its own beside it, fed from the net above its leaf. Other late sinks lose the tree
+# builder's delay buffer above them, or else their nearest clock cell not yet made larger
+# is made larger; early sinks get a buffer ahead of the highest clock cell
+# above them. A cell changes only where every sink below it has room, and each
+# pass is timed again.
+proc trim_insertion {port low high passes} {
+    set larger {
+        BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+        BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+        ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+        ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+    }
+    set added 0
+    set resized_before [dict create]
+    set moved_before [dict create]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set times [register_insertions $port]
+        set least [dict create]
+        set most [dict create]
+        set chains [dict create]
+        dict for {pin time} $times {
+            set chain [clock_chain [sta::sta_to_db_pin $pin] u_root_cg.*]
+            dict set chains $pin $chain
+            foreach inst $chain {
+                set name [$inst getName]
+                if {![dict exists $least $name] || $time < [dict get $least $name]} {
+                    dict set least $name $time
+                }
+                if {![dict exists $most $name] || $time > [dict get $most $name]} {
+                    dict set most $name $time
+                }
+            }
+        }
+        set values [dict values $times]
+        set late 0
+        set early 0
+        set bypassed {}
+        set delayed {}
+        set resized 0
+        set changed [dict create]
+        set macro_pins {}
+        dict for {pin time} $times {
+            if {$time > $high} {
+                incr late
+                set iterm [sta::sta_to_db_pin $pin]
+                if {[is_macro [$iterm getInst]] && ![dict exists $moved_before $pin]} {
+                    dict set changed $pin 1
+                    dict set moved_before $pin 1
+                    lappend macro_pins $iterm
+                    continue
+                }
+                set chain [dict get $chains $pin]
+                set target NULL
+                foreach inst $chain {
+                    if {[string match delaybuf* [$inst getName]] && [dict get $least [$inst getName]] >= $low + 20.0} {
+                        set target $inst
+                        break
+                    }
+                }
+                if {$target ne "NULL"} {
+                    if {![dict exists $changed [$target getName]]} {
+                        dict set changed [$target getName] 1
+                        lappend bypassed $target
+                    }
+                    continue
+                }
+                foreach inst $chain {
+                    set name [$inst getName]
+                    set master [[$inst getMaster] getName]
+                    if {[dict exists $changed $name]} {
+                        break
+                    }
+                    if {[dict exists $resized_before $name]} {
+                        continue
+                    }
+                    if {[dict exists $larger $master] && [dict get $least $name] >= $low + 10.0} {
+                        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+                        dict set changed $name 1
+                        incr resized
+                        break
+                    }
+                }
+            } elseif {$time < $low} {
+                incr early
+                set chain [dict get $chains $pin]
+                set target NULL
+                foreach inst $chain {
+                    if {[dict get $most [$inst getName]] <= $high - 25.0} {
+                        set target $inst
+                    }
+                }
+                if {$target ne "NULL" && ![dict exists $changed [$target getName]]} {
+                    dict set changed [$target getName] 1
+                    lappend delayed $target
+                }
+            }
+        }
+        puts [format "trim pass %d: %d sinks, %.1f to %.1f ps, %d late, %d early, %d buffers bypassed, %d added, %d cells resized, %d macro pins given a buffer" \
+            $pass [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            $late $early [llength $bypassed] [llength $delayed] $resized [llength $macro_pins]]
+        if {[dict size $changed] == 0} {
+            return
+        }
+        foreach inst $bypassed {
+            dict unset changed [$inst getName]
+            bypass_buffer $inst
+        }
+        set resized_before [dict merge $resized_before $changed]
+        foreach inst $delayed {
+            delay_clock_cell $inst trim_${pass}_[incr added]
+        }
+        foreach iterm $macro_pins {
+            drive_from_parent $iterm trim_${pass}_[incr added]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set values [dict values [register_insertions $port]]
+    puts [format "trim result: %d sinks, %.1f to %.1f ps" [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}

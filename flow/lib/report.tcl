@@ -6,19 +6,16 @@ proc corner_slack {corner side} {
     return [list $wns $tns]
 }
 
-# Insertion of the rising clock edge at each register (macros apart), midway between
-# early and late arrival, grouped by the clock port it comes from: a dict of port to
-# count, mean, least and most in ps. A gate's second, latched path is the later one,
-# so the earliest arrival from a rising port edge is taken on each side. Registers
-# wired straight to a clock port (the clock mux flops) have no tree and are left out.
-proc clock_insertion {} {
-    global macro_master
+# Insertion of the rising clock edge at each register clock pin, macros included,
+# midway between early and late arrival: a dict of pin object to a list of port and
+# time in ps, or of pin object to time for the one port named. A gate's second, latched path is the
+# later one, so the earliest arrival from a rising port edge is taken on each side.
+# Registers wired straight to a clock port (the clock mux flops) have no tree and are
+# left out.
+proc register_insertions {{only ""}} {
     sta::worst_slack_cmd max
-    set times {}
+    set result {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} {
-            continue
-        }
         set vertex [lindex [$pin vertices] 0]
         set found {}
         foreach side {min max} {
@@ -41,8 +38,29 @@ proc clock_insertion {} {
         dict for {key early} $found {
             lassign $key port side
             if {$side eq "min" && [dict exists $found [list $port max]]} {
-                dict lappend times $port [expr {($early + [dict get $found [list $port max]]) / 2.0}]
+                set time [expr {($early + [dict get $found [list $port max]]) / 2.0}]
+                if {$only eq ""} {
+                    dict lappend result $pin $port $time
+                } elseif {$port eq $only} {
+                    dict set result $pin $time
+                }
             }
+        }
+    }
+    return $result
+}
+
+# Insertion per clock port over the registers, macros apart: a dict of port to count,
+# mean, least and most in ps.
+proc clock_insertion {} {
+    global macro_master
+    set times {}
+    dict for {pin entries} [register_insertions] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} {
+            continue
+        }
+        foreach {port time} $entries {
+            dict lappend times $port $time
         }
     }
     set result {}
