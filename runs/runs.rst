@@ -1,119 +1,132 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is setup WNS at the
-slow corner after placement with ideal clocks. For the functional modes the
-first number counts every endpoint and the second leaves out the ``SI``
-pins (see r02).
+Every run that decided something, newest last. WNS and TNS are setup at the
+slow corner, one session per mode, in m32 / m16 / shift; hold is at the
+fast corner. Up to r05, placement timing is with ideal clocks and counts
+every endpoint but the ``SI`` pins in the functional modes (see r02).
+Area is the instance count and the utilization of the core.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - input
-     - cells
-     - core (um)
-     - utilization at floorplan
-     - m32 (ps)
-     - m16 (ps)
-     - shift (ps)
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
      - decided
    * - r01
      - stand-in units, real clock cells
-     - 27,871
-     - 139.10 x 99.36
-     - 54.9%
+     - placement
      - not meaningful
-     - not meaningful
-     - not meaningful
+     - -
+     - -
+     - -
+     - -
+     - 27,871 cells, 54.9%
      - core sizing keeps the 1.4 aspect, dont_use in OpenROAD
    * - r02
      - first complete RTL, TRAP_PAR 48
-     - 79,465
-     - 187.49 x 133.92
-     - 55.4%
-     - -165.2 / +36.7
-     - -151.7 / -99.1
-     - +348.4
+     - placement
+     - +36.7 / -99.1 / +348.4
+     - not recorded
+     - -
+     - -
+     - -
+     - 79,465 cells, 55.4%
      - one session per mode for reports, SI paths need an SDC exception
    * - r03
-     - same RTL, TRAP_PAR 40, 44, 48 (synthesis only)
-     - 77,453 to 78,137
-     -
-     -
-     -
-     -
-     -
+     - same RTL, TRAP_PAR 40, 44, 48
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 77,453 to 78,137 cells
      - TRAP_PAR 40, nearest the planned size
    * - r04
      - committed RTL through make, TRAP_PAR 48
-     - 78,757
-     - 187.49 x 133.92
-     - 55.1%
-     - -160.0 / +52.1
-     - -133.8 / -47.6
-     - +348.4 (ungated registers only)
+     - placement
+     - +52.1 / -47.6 / +348.4
+     - not recorded
+     - -
+     - -
+     - -
+     - 78,757 cells, 55.1%
      - CI gate judges endpoints in m32 and m16, stamps safe in parallel
    * - r05
-     - debugged RTL, TRAP_PAR 40, CI gate (global placement)
-     - 87,796
-     - 199.58 x 142.56
-     - 53.0%
-     - +72.6
-     - -65.4
-     - +348.4
+     - debugged RTL, TRAP_PAR 40, CI gate
+     - global placement
+     - +72.6 / -65.4 / +348.4
+     - not recorded
+     - -
+     - -
+     - -
+     - 87,796 cells, 53.0%
      - per-port gearbox store (+9k cells); trapper select is the m16 path
    * - r06
-     - r04's placed database, clock tree and m32 repair
-     - 80,157
-     - 187.49 x 133.92
-     -
-     - +9.4 (tree)
-     - -434.9 (tree)
-     - +336.4 (tree)
+     - r04's database
+     - clock tree
+     - +9.4 / -434.9 / +336.4
+     - not recorded
+     - +13.5 (m32)
+     - -
+     - -
+     - 80,157 instances
      - clock cells fixed under the pins, mux flops off the tree, repair in one session per mode
    * - r07
-     - r06's database, global and detailed route
-     - 80,393
-     - 187.49 x 133.92
-     -
-     - +10.1 (global route)
-     -
-     -
+     - r06's database
+     - detailed route, first pass
+     - +10.1 (m32, global route)
+     - not recorded
+     - +11.2 (m32)
+     - 0
+     - 31,948 after the first pass
+     - 80,393 instances
      - scan_se buffered by tiles before global routing, KLayout given real paths
    * - r08
      - RTL, check-latency at TRAP_PAR 40, 44 and 48
-     -
-     -
-     -
-     -
-     -
-     -
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - worst M16 word 239, 235 and 231 cycles against 232: TRAP_PAR 48
    * - r09
-     - r06's database, west ports against the pin clocks (350 ps client tree, 225 ps at FF)
-     - 80,157
-     - 187.49 x 133.92
-     -
-     - -0.9 (cl_tx hold at FF)
-     - +0.9 (cl_tx hold at FF)
-     -
+     - r06's database, west ports against the pin clocks
+     - clock tree
+     - -
+     - -
+     - -0.9 (cl_tx)
+     - -
+     - -
+     - 80,157 instances
      - check-pin-ports fails on cl_tx hold, which the sign-off SDC overstates by about 27 ps at FF
    * - r10
      - RTL at TRAP_PAR 48, make place
-     - 89,646
-     - 199.58 x 142.56
-     - 54.0%
-     - +46.2
-     - +65.9
-     - +348.4
+     - placement
+     - +46.2 / +65.9 / +348.4
+     - 0 / 0 / 0
+     - -
+     - -
+     - -
+     - 89,646 cells, 54.0%
      - placed timing met in every mode with ideal clocks
    * - r11
      - r10's database, make cts, check-pin-ports
-     - 101,119 instances
-     - 199.58 x 142.56
-     - 58.5%
-     - -33.8 (hold +14.7)
-     - -5.0 (hold +14.7)
-     - +338.8 (hold +14.3)
+     - clock tree
+     - -33.8 / -5.0 / +338.8
+     - not recorded
+     - +14.7 / +14.7 / +14.3
+     - -
+     - -
+     - 101,119 instances, 58.5%
      - insertion 337 ps mean, skew 59 ps; west ports pass against the pin clocks
