@@ -98,8 +98,25 @@ if {$edits} {
 } elseif {$eco_mode eq "clocks"} {
     # One pass on the extracted tree: the core clock inside its window in m32, and the
     # line clock's register-file pins near its registers.
-    trim_insertion clk_fc32 302.0 345.0 1
-    trim_insertion clk_odu 200.0 265.0 1
+    set clock_pins [all_registers -clock_pins -edge_triggered]
+    foreach macro [get_cells -filter "ref_name == $macro_master"] {
+        lappend clock_pins {*}[get_pins [get_full_name $macro]/*clk]
+    }
+    set clock_pins [lsort -unique $clock_pins]
+
+    # Extracted clock wires are faster than the estimate that the tree stage trims on, and
+    # r13 came out 19 ps early. A buffer ahead of the root gate moves every core register
+    # later by the same amount, so no path inside the core changes.
+    set times [dict values [pin_insertions $clock_pins clk_fc32]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clk_fc32 insertion before the edits: mean %.1f ps, %.1f to %.1f ps" $mean \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    if {$mean < 315.0} {
+        delay_clock_cell [[block] findInst u_root_cg.u_icg] root_delay
+        puts "buffer added ahead of the root gate"
+    }
+    trim_insertion clk_fc32 302.0 345.0 1 $clock_pins
+    trim_insertion clk_odu 200.0 265.0 1 $clock_pins
 } elseif {$eco_mode eq "shift"} {
     repair_timing -hold -hold_margin 5
 } else {

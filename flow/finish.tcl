@@ -58,5 +58,8 @@ exec klayout -zz -rd design_name=$design -rd in_def=$def_dir/$design.def -rd in_
     -rd seal_file= -rd out_file=$def_dir/$design.gds -rd tech_file=$def_dir/klayout.lyt -rd layer_map= \
     -r $flow_home/util/def2stream.py >& $out/gds.log
 
+# PICTURE
+save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $out/$design.png
+
 # PARASITICS
 extract_spef $out/$design.spef

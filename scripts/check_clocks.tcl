@@ -155,42 +155,17 @@ if {[info exists ::env(CLOCK_FAULT_DERATE)] && $::env(CLOCK_FAULT_DERATE) ne ""}
 }
 
 # INSERTION
-# As in the stage reports: the rising edge from a port, midway between early and late
-# arrival, so that the OCV derates cancel. Registers wired straight to a port (the clock
-# mux flops) have no tree and are left out.
+# As in the stage reports, by clock port.
 proc pin_insertion {pins} {
     set times {}
-    foreach pin $pins {
-        set vertex [lindex [$pin vertices] 0]
-        set found {}
-        foreach side {min max} {
-            set paths [$vertex path_iterator rise $side]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                set path_pins [$path pins]
-                set source [lindex $path_pins end]
-                if {[[$path start_path] edge] ne "^" || ![$source is_top_level_port] || [llength $path_pins] <= 2} {
-                    continue
-                }
-                set key [list [get_full_name $source] $side]
-                set time [expr {[$path arrival] * 1e12}]
-                if {![dict exists $found $key] || $time < [dict get $found $key]} {
-                    dict set found $key $time
-                }
-            }
-            $paths finish
-        }
-        dict for {key early} $found {
-            lassign $key port side
-            if {$side eq "min" && [dict exists $found [list $port max]]} {
-                dict lappend times $port [expr {($early + [dict get $found [list $port max]]) / 2.0}]
-            }
+    dict for {pin entries} [pin_insertions $pins] {
+        foreach {port time} $entries {
+            dict lappend times $port $time
         }
     }
     return $times
 }
 
-sta::worst_slack_cmd max
 set macro_pins {}
 set flop_pins {}
 foreach pin [all_registers -clock_pins -edge_triggered] {

@@ -217,6 +217,17 @@ proc clock_chain {iterm stop} {
     return $chain
 }
 
+# An instance name not yet taken: the name itself, or with a number after it. A later
+# trim on a routed database finds the tree stage's buffers.
+proc free_name {name} {
+    set candidate $name
+    set count 0
+    while {[[block] findInst $candidate] ne "NULL"} {
+        set candidate ${name}_[incr count]
+    }
+    return $candidate
+}
+
 # A clock buffer ahead of a clock cell's input, beside it.
 proc delay_clock_cell {inst name} {
     set iterm [$inst findITerm A]
@@ -224,6 +235,7 @@ proc delay_clock_cell {inst name} {
         set iterm [$inst findITerm CLK]
     }
     set net [$iterm getNet]
+    set name [free_name $name]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
     set output [odb::dbNet_create [block] ${name}_clk]
     $output setSigType CLOCK
@@ -241,6 +253,7 @@ proc delay_clock_cell {inst name} {
 # from the net that feeds the leaf buffer.
 proc drive_from_parent {iterm name} {
     lassign [clock_driver $iterm] leaf input
+    set name [free_name $name]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $name]
     set output [odb::dbNet_create [block] ${name}_clk]
     $output setSigType CLOCK
@@ -274,7 +287,10 @@ proc bypass_buffer {inst} {
 # is made larger; early sinks get a buffer ahead of the highest clock cell
 # above them. A cell changes only where every sink below it has room, and each
 # pass is timed again.
-proc trim_insertion {port low high passes} {
+proc trim_insertion {port low high passes {pins ""}} {
+    if {$pins eq ""} {
+        set pins [all_registers -clock_pins -edge_triggered]
+    }
     set larger {
         BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
         BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
@@ -285,7 +301,7 @@ proc trim_insertion {port low high passes} {
     set resized_before [dict create]
     set moved_before [dict create]
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        set times [register_insertions $port]
+        set times [pin_insertions $pins $port]
         set least [dict create]
         set most [dict create]
         set chains [dict create]
@@ -386,7 +402,7 @@ proc trim_insertion {port low high passes} {
         detailed_placement
         estimate_parasitics -placement
     }
-    set values [dict values [register_insertions $port]]
+    set values [dict values [pin_insertions $pins $port]]
     puts [format "trim result: %d sinks, %.1f to %.1f ps" [llength $values] \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }

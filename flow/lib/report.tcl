@@ -13,9 +13,14 @@ proc corner_slack {corner side} {
 # Registers wired straight to a clock port (the clock mux flops) have no tree and are
 # left out.
 proc register_insertions {{only ""}} {
+    return [pin_insertions [all_registers -clock_pins -edge_triggered] $only]
+}
+
+# The same for a list of clock pins.
+proc pin_insertions {pins {only ""}} {
     sta::worst_slack_cmd max
     set result {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin $pins {
         set vertex [lindex [$pin vertices] 0]
         set found {}
         foreach side {min max} {

@@ -189,14 +189,17 @@ def write_netlist(odb, folder):
     os.makedirs(folder, exist_ok=True)
     netlist = os.path.join(folder, "%s_%s.v" % (os.path.splitext(os.path.basename(odb))[0], stage))
     if not os.path.exists(netlist) or os.path.getmtime(netlist) < os.path.getmtime(odb):
-        environment = dict(os.environ, SIM_ODB=odb, SIM_NETLIST=netlist + ".tmp", QT_QPA_PLATFORM="offscreen")
+        # Checks that run side by side each write their own copy and swap it in whole.
+        scratch = "%s.%d" % (netlist, os.getpid())
+        environment = dict(os.environ, SIM_ODB=odb, SIM_NETLIST=scratch + ".tmp", QT_QPA_PLATFORM="offscreen")
         command = [os.environ.get("OPENROAD", "openroad"), "-no_init", "-no_splash", "-exit",
                    os.path.join(SIM_DIR, "netlist.tcl")]
-        with open(netlist + ".log", "w") as log:
+        with open(scratch + ".log", "w") as log:
             done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=600)
-        if done.returncode != 0 or not os.path.exists(netlist + ".tmp"):
-            raise CheckError("write_verilog failed on %s (log %s.log)" % (odb, netlist))
-        os.replace(netlist + ".tmp", netlist)
+        if done.returncode != 0 or not os.path.exists(scratch + ".tmp"):
+            raise CheckError("write_verilog failed on %s (log %s.log)" % (odb, scratch))
+        os.replace(scratch + ".tmp", netlist)
+        os.replace(scratch + ".log", netlist + ".log")
     return netlist
 
 
