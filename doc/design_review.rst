@@ -30,8 +30,8 @@ First review
      - Cycle table from 128; partial line words written under the mask as
        soon as their superblock is complete; TRAP_PAR set by the table
        first (40 or more).
-     - check-latency on the RTL: 231 cycles at TRAP_PAR 48, 239 at 40
-       (run r08); bench run m16_burst (every word at ``ln_tx``)
+     - ``make check-latency`` on the RTL: 231 cycles at TRAP_PAR 48, 239
+       at 40 (run r08); bench run m16_burst (every word at ``ln_tx``)
    * - R2
      - PN-2112 restarts at each codeword, which only this block can find,
        so the client PCS bank can neither remove nor apply it and M16 never
@@ -48,7 +48,8 @@ First review
      - Ungated branch for the gate-enable synchronizer, the ``mode_ctl``
        handshake and the count acknowledge. The gate opens for every
        pending request.
-     - bench run standby
+     - bench run standby; ``make check-standby``: standby cell power
+       4.9% of M32 load on the final netlist (r13)
    * - R4
      - A switch reset only the core halves of the FIFO pointers, so stale
        words were replayed on both sides, and ``ln_rx_ready`` stayed high
@@ -77,16 +78,19 @@ First review
      - high
      - One AO22 for both legs; switch run at zero delay on the final
        netlist; STA pulse-width check.
-     - check-switch on the netlist (open: the 20-switch harness gives no
-       verdict yet); planted OR-mux fault caught by check-switch-bad
+     - ``make check-switch``: 20 switches on the netlist, shortest mux
+       phase 471 ps, worst resume 1,034 ns (r13); the planted OR-mux fault
+       fails it (``check-switch-bad``)
    * - R8
      - Mux, DFT mux, root gate and unit gate in series plus the tree to the
        far corners give 370 to 500 ps of insertion.
      - high
      - Insertion budget per stage, SLVT clock path, trunk on M5 and up,
        gates cloned at the leaves.
-     - clock tree report per mode (run r11): skew 59 ps, insertion
-       337 ps mean but up to 360 ps at the latest registers (open)
+     - ``make check-clocks``, insertion and skew per clock and mode: on
+       the routed block (r13) the core clock reaches its registers in
+       286.5 to 329.8 ps (m32) and 289.9 to 333.2 ps (m16) at SS, skew
+       43.3 ps; the 350 ps ceiling holds, the 300 ps floor is open
    * - R9
      - A registered ``ln_tx_ready`` learns of a refused word a cycle late
        and either loses it or halves the bus.
@@ -118,8 +122,8 @@ First review
      - medium
      - Every ``ck_mux`` flop is non-scan.
      - floorplan and scan check in CI (no ``ck_mux`` flop in a chain);
-       check-scan shifts all 12 chains of 1,391 flops of the placed
-       netlist (run r10)
+       ``make check-scan`` shifts all 12 chains of 1,391 flops of the
+       final netlist (r13)
    * - R14
      - At a pre-FEC error ratio of 1e-5 a saturating 32-bit count stops in
        8.6 hours.
@@ -156,9 +160,10 @@ Second review
      - high
      - Insertion held between 300 and 350 ps, and the west ports checked
        again against the pin clocks with 350 ps of external latency.
-     - check-pin-ports: met on the r11 tree (worst ``cl_tx`` hold
-       +14.7 ps), missed by 0.9 ps on the 307 ps tree of r09; open until
-       the routed layout is checked
+     - ``make check-pin-ports``: met on the r11 and r12 trees (worst
+       ``cl_tx`` hold +14.7 and +6.2 ps), missed on the routed block of
+       r13 by 4.4 ps (m32) and 2.8 ps (m16), whose tree is 19 ps earlier
+       than its estimate (open)
    * - S3
      - A port disabled and enabled again with the mode unchanged joined the
        queued words of one frame to a later frame and sent wrong bits to

@@ -130,3 +130,23 @@ Area is the instance count and the utilization of the core.
      - -
      - 101,119 instances, 58.5%
      - insertion 337 ps mean, skew 59 ps; west ports pass against the pin clocks
+   * - r12
+     - r10's placement rebuilt, make cts with the insertion trim
+     - clock tree
+     - +11.4 / -5.3 / +338.8
+     - 0 / -5.4 / 0
+     - +15.1 / +15.1 / +13.0
+     - -
+     - -
+     - 101,154 instances, 58.8%
+     - root-gate buffer bypassed, trim session, m32 repaired last; insertion 303.4 to 341.0 ps
+   * - r13
+     - r12's database, make route, make finish ECO_MODES=, signoff whole
+     - signoff run on the routed GDS
+     - +18.7 / -20.7 / +339.3
+     - 0 / -114.0 / 0
+     - +10.1 / +5.0 / -6.8
+     - 0
+     - 0 (router), DRC deck clean
+     - 101,203 instances, 58.6%
+     - routed tree 19 ps early; m16 and shift need the ECO rounds; scan-control slew open
