@@ -102,7 +102,10 @@ signoff/xcdr.toml` whole and every own check with its planted fault
 (three at a time). The command's verdict is in `build/xcdr/signoff.log`,
 the own checks' in `build/xcdr/checks/summary.txt`, and each check's
 figures in `build/xcdr/checks/NAME/result.txt`. A stage reruns when the
-content of its inputs changes. It takes about four and a half hours on 15 cores.
+content of its inputs changes. It should take about four and a half hours
+on 15 cores. Run r13 ran its steps one at a time (`make cts`, `make
+route`, `make finish ECO_MODES=`, `signoff run` and the own checks with
+their faults); the target has not yet run in one piece.
 
 | own check | target | plan review finding |
 |---|---|---|
