@@ -126,18 +126,22 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.md5
 	$(call mode_reports,flow/finish.tcl,$(BUILD)/final)
 
 # CI GATE
-# Synthesis, floorplan and global placement, failing on unconstrained endpoints,
-# unmatched SDC objects, illegal macros and unconnected supplies. Shift is left out
+# Synthesis, floorplan and global placement (without the timing-driven mode, as the gate
+# judges no slack), failing on unconstrained endpoints, unmatched SDC objects, illegal
+# macros and unconnected supplies. The mode reports run side by side. Shift is left out
 # of the endpoint check: OpenSTA passes no clock through an ICG whose SE is held
 # at 1, so every gated register reads as unconstrained there.
 ci-place: $(BUILD)/floorplan/$(DESIGN).odb
-	@mkdir -p $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/report_*.status
 	@status=0; \
 	time PLACE_STOP=global $(OR_RUN) flow/place.tcl > $(BUILD)/ci/place.log 2>&1 || status=1; \
 	grep -h "^FAIL" $(BUILD)/ci/place.log; \
 	for mode in $(MODES); do \
-		PLACE_STOP=global REPORT_MODE=$$mode $(OR_RUN) flow/place.tcl > $(BUILD)/ci/report_$$mode.log 2>&1 || status=1; \
+		( PLACE_STOP=global REPORT_MODE=$$mode $(OR_RUN) flow/place.tcl > $(BUILD)/ci/report_$$mode.log 2>&1 \
+			|| echo "FAIL report $$mode" > $(BUILD)/ci/report_$$mode.status ) & \
 	done; \
+	wait; \
+	if cat $(BUILD)/ci/report_*.status 2>/dev/null | grep FAIL; then status=1; fi; \
 	if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD)/ci/*.log; then \
 		echo "FAIL SDC objects that match nothing"; status=1; \
 	fi; \
