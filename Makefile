@@ -21,7 +21,7 @@ SDC_FILES := $(wildcard flow/sdc/$(DESIGN)_*.sdc)
 FLOW_LIB  := $(wildcard flow/lib/*.tcl)
 OR_RUN     = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place cts route finish ci ci-function ci-place ci-early check-floorplan check-floorplan-bad eco clean FORCE
+.PHONY: all synth floorplan place cts route close finish ci ci-function ci-place ci-early check-floorplan check-floorplan-bad eco clean FORCE
 
 all: place
 
@@ -60,7 +60,7 @@ ROUTE_ORDER := m16 shift m32
 $(BUILD)/route/inputs.md5: $(BUILD)/cts/$(DESIGN).odb flow/settings.tcl flow/route.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
 	$(call stamp,ROUTE_ORDER=$(ROUTE_ORDER))
 
-$(BUILD)/final/inputs.md5: $(BUILD)/eco/$(DESIGN).odb flow/settings.tcl flow/finish.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+$(BUILD)/final/inputs.md5: $(BUILD)/close/$(DESIGN).odb flow/settings.tcl flow/finish.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
 	$(call stamp)
 
 # STAGES
@@ -182,18 +182,41 @@ export ECO_SCRIPT
 $(BUILD)/eco/inputs.md5: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(ECO_SCRIPT) FORCE
 	$(call stamp,ECO_SCRIPT=$(ECO_SCRIPT) ECO_MODES=$(ECO_MODES))
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
-	@db=$(BUILD)/route/$(DESIGN).odb; round=1; last=$(lastword $(ECO_MODES)); \
-	for mode in $(ECO_MODES); do \
-		out=$(BUILD)/eco/round$$round/$(DESIGN).odb; mkdir -p $$(dirname $$out); \
+# eco_rounds: input database, modes, stage folder, database passed on if its route stops
+# on DRT-1231, and an optional shell prefix. Each round works on the last one's database
+# and SPEF; the last round routes.
+define eco_rounds
+	@$(5) db=$(1); round=1; last=$(lastword $(2)); \
+	for mode in $(2); do \
+		out=$(3)/round$$round/$(DESIGN).odb; mkdir -p $$(dirname $$out); \
 		route=0; test $$mode = $$last && route=1; \
 		time ECO_MODE=$$mode ECO_ROUTE=$$route ECO_IN=$$db ECO_SPEF=$${db%.odb}.spef ECO_OUT=$$out \
-			ECO_FALLBACK=$(BUILD)/route/$(DESIGN).odb \
-			$(OR_RUN) flow/eco.tcl > $(BUILD)/eco/round$${round}_$$mode.log 2>&1 || { tail -20 $(BUILD)/eco/round$${round}_$$mode.log; exit 1; }; \
-		grep -h "before the edits\|nothing to mend\|nets touched\|ECO abandoned" $(BUILD)/eco/round$${round}_$$mode.log; \
+			ECO_FALLBACK=$(4) \
+			$(OR_RUN) flow/eco.tcl > $(3)/round$${round}_$$mode.log 2>&1 || { tail -20 $(3)/round$${round}_$$mode.log; exit 1; }; \
+		grep -h "before the edits\|nothing to mend\|nets touched\|ECO abandoned" $(3)/round$${round}_$$mode.log; \
 		db=$$out; round=$$((round + 1)); ECO_SCRIPT=; \
 	done; \
-	cp $$db $@; cp $${db%.odb}.spef $(BUILD)/eco/$(DESIGN).spef
+	cp $$db $(3)/$(DESIGN).odb; cp $${db%.odb}.spef $(3)/$(DESIGN).spef
+endef
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
+	$(call eco_rounds,$(BUILD)/route/$(DESIGN).odb,$(ECO_MODES),$(BUILD)/eco,$(BUILD)/route/$(DESIGN).odb)
+
+# CLOSING ROUNDS
+# One more pass of timing rounds on the ECO stage's routed and extracted database. The ECO
+# stage's later rounds time the clock round's new nets without wires: in r17 the shift round
+# read +5.8 ps of hold, and the clock trim's buffer, once routed, took the final database to
+# -7.2 ps on chain hops into the fire units' gated registers. A round with nothing to mend
+# passes the database on, so a design that the ECO stage closed routes nothing here.
+CLOSE_MODES ?= shift m16 m32
+
+$(BUILD)/close/inputs.md5: $(BUILD)/eco/$(DESIGN).odb flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+	$(call stamp,CLOSE_MODES=$(CLOSE_MODES))
+
+$(BUILD)/close/$(DESIGN).odb: $(BUILD)/close/inputs.md5
+	$(call eco_rounds,$(BUILD)/eco/$(DESIGN).odb,$(CLOSE_MODES),$(BUILD)/close,$(BUILD)/eco/$(DESIGN).odb,ECO_SCRIPT=;)
+
+close: $(BUILD)/close/$(DESIGN).odb
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 
@@ -236,7 +259,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/ci $(BUILD)/bad $(BUILD)/eco \
-		$(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views $(BUILD)/views_bad
+		$(BUILD)/cts $(BUILD)/route $(BUILD)/close $(BUILD)/final $(BUILD)/views $(BUILD)/views_bad
 
 include mk/sim.mk mk/reports.mk mk/views.mk
 

@@ -21,7 +21,7 @@ if {$mode ne ""} {
     exit
 }
 
-read_corners $build_dir/eco/$design.odb
+read_corners $build_dir/close/$design.odb
 write_area_report $out/area.rpt
 
 # FILL
