@@ -134,7 +134,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.md5
 ci-place: $(BUILD)/floorplan/$(DESIGN).odb
 	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/report_*.status
 	@status=0; \
-	time PLACE_STOP=global $(OR_RUN) flow/place.tcl > $(BUILD)/ci/place.log 2>&1 || status=1; \
+	time PLACE_STOP=global $(OR_RUN) scripts/ci_place.tcl > $(BUILD)/ci/place.log 2>&1 || status=1; \
 	grep -h "^FAIL" $(BUILD)/ci/place.log; \
 	for mode in $(MODES); do \
 		( PLACE_STOP=global REPORT_MODE=$$mode $(OR_RUN) flow/place.tcl > $(BUILD)/ci/report_$$mode.log 2>&1 \

@@ -46,10 +46,8 @@ read_sdc [mode_sdc m32]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # GLOBAL PLACEMENT
-# The CI gate (PLACE_STOP=global) judges constraints, legality and the grid, not timing, so
-# it places without the timing-driven mode, whose virtual repairs take 13 of its 15 minutes.
 set gpl_args [list -density $place_density]
-if {$place_timing_driven && $stop ne "global"} {
+if {$place_timing_driven} {
     lappend gpl_args -timing_driven
 }
 global_placement {*}$gpl_args
