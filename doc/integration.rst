@@ -7,9 +7,9 @@ runs its core on ``clk_fc16`` or ``clk_fc32`` through a clock mux
 and its line side on ``clk_odu``. Signals use M1 to M7, and M8 and M9
 carry the block's power mesh.
 
-Figures below come from run r15 (TRAP_PAR 40), whose final database is
-its routed database with no ECO round, unless another run is named. Run
-r15 is not signed off (see Open items).
+Figures below come from run r17 (TRAP_PAR 40), whose final database reads
+SIGNOFF PASS, unless another run is named. Release 1.0 is not made yet
+(see Open items).
 
 Views
 -----
@@ -58,8 +58,8 @@ insertion. Note that the minimum clock-tree path of ``clk_fc16`` and
 ``clk_fc32`` is short, because the five flops of each clock mux leg sit on
 a local buffer beside the clock pins, outside the balanced tree (under 1 ps
 in r13, where they were on the pins). A top that balances its tree against
-the models must use the maximum clock-tree path (334.7 ps for the rising
-core clock in ``xcdr_m32_slow`` of r15).
+the models must use the maximum clock-tree path (340.8 ps for the rising
+core clock in ``xcdr_m32_slow`` of r17).
 
 The mode SDCs are the block's sign-off constraints, and they source the
 sign-off command's SDC helper for ``at_mean_arrival`` from its
@@ -121,7 +121,7 @@ VDD nine at x = 8.56 + 21.6k um (k = 0 to 8), the left edges given. M8 is
 obstructed over the block, so the top reaches these pins on M9 at the same
 21.6 um pitch. Nothing else of the block is on M9.
 
-Sign-off on r15 read a static drop of 2.27% on VDD and 2.42% on VSS with
+Sign-off on r17 read a static drop of 2.28% on VDD and 2.43% on VSS with
 the block fed at its M9 pins, on the M32 workload and with each register
 file taken at 1.5 mW. The specification's limit is 2.5% per rail, and the
 top's drop to these pins comes on top of these figures, because the drops
@@ -131,7 +131,7 @@ yet (see Open items).
 Clocks
 ------
 
-.. list-table:: Clocks and insertion from the pin in r15 (ps)
+.. list-table:: Clocks and insertion from the pin in r17 (ps)
    :header-rows: 1
 
    * - clock
@@ -144,31 +144,31 @@ Clocks
    * - ``clk_fc32`` (core)
      - 941.18
      - m32
-     - 314.8 (294.4 to 332.6)
-     - 309.2 to 331.8
-     - 202.2 (187.8 to 222.0)
-     - 194.4 to 212.6
+     - 326.7 (307.2 to 338.1)
+     - 312.0 to 340.7
+     - 208.8 (195.3 to 224.4)
+     - 199.2 to 217.3
    * - ``clk_fc16`` (core)
      - 1176.47
      - m16
-     - 317.4 (296.9 to 335.2)
-     - 311.8 to 334.4
-     - 203.8 (189.4 to 223.6)
-     - 196.0 to 214.2
+     - 329.4 (309.9 to 340.8)
+     - 314.7 to 343.5
+     - 210.5 (197.0 to 226.1)
+     - 200.9 to 219.0
    * - ``clk_odu``
      - 1600
      - m32, m16
-     - 179.9 (175.2 to 187.7)
-     - 196.9 to 205.3
-     - 114.3 (110.7 to 119.4)
-     - 124.7 to 130.4
+     - 181.2 (176.6 to 189.5)
+     - 197.8 to 207.2
+     - 115.1 (111.2 to 120.6)
+     - 125.1 to 131.6
    * - ``scan_clk``
      - 10000
      - shift
-     - 326.6 (284.5 to 347.2)
-     - 306.2 to 346.4
-     - 210.0 (177.5 to 232.0)
-     - 191.5 to 222.6
+     - 337.6 (286.3 to 352.5)
+     - 307.5 to 355.1
+     - 216.1 (178.1 to 234.3)
+     - 192.0 to 227.2
 
 Register figures are the mean over the registers with the range in
 brackets, each register taken midway between its early and late arrival
@@ -182,9 +182,10 @@ included.
 * The client PCS bank runs on the same two clocks behind its own
   selection, and its tree is 350 ps from the pin. Both blocks are timed to
   the pin clocks, so our core tree is built to lie between 300 and 350 ps
-  at SS. In r15 it starts at 294.4 ps (296.9 in m16), under the floor,
-  and the west ports meet hold against the pin clocks by 1.0 ps in m32 and
-  2.3 ps in m16 (``check-pin-ports``); r14 started at 301.6 ps.
+  at SS. In r17 it runs from 307.2 to 340.7 ps in m32 (309.9 to 343.5 ps
+  in m16, register-file pins included), and the west ports meet hold
+  against the pin clocks by 7.8 ps in m32 and 9.2 ps in m16
+  (``check-pin-ports``).
 * ``clk_odu`` has only the 350 ps ceiling, because the east ports are
   budgeted against our arrival.
 
@@ -265,7 +266,7 @@ Reset and mode change
   and restarts).
 * STATUS bit 0 gives the active mode and bit 1 a change in progress. After
   the change the block takes the calendar phase from ``cl_rx_tag`` again,
-  and an M16 port at codeword alignment relocks in under 1 us. On r15's
+  and an M16 port at codeword alignment relocks in under 1 us. On r17's
   final netlist the switch check saw 20 switches at random phase with the
   shortest mux phase at 471 ps and traffic error-free again within 1,043 ns.
 
@@ -431,11 +432,10 @@ registers and pass through no macro.
 Open items
 ----------
 
-* Run r15 is not signed off. It misses shift hold by 4.2 ps on 44
-  scan-chain hops, and its core tree starts 5.6 ps under the 300 ps floor,
-  so the west ports meet hold against the pin clocks by only 1.0 ps in m32
-  (see Clocks). m32 and m16 meet setup and hold, and the electrical limits
-  are met at every pin.
+* Run r17 reads SIGNOFF PASS, but its ``make signoff`` did not run in one
+  piece (the closing rounds were added during the run), and release 1.0,
+  a run in one piece on the release commit with ``signoff run
+  --release``, is not made yet.
 * The share of the 2.5% static drop between the block and the top is not
-  set. The block alone takes up to 2.42% of it in r15.
+  set. The block alone takes up to 2.43% of it in r17.
 * The views have not been read into a top-level run.

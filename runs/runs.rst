@@ -200,3 +200,23 @@ Area is the instance count and the utilization of the core.
      - 0 (router), DRC deck clean
      - 93,766 instances, 56.9%
      - electrical passes (scan_se root, scan_out buffers); shift hold at 5 ps took 1,353 buffers; SIGNOFF FAIL on shift hold alone; core tree under its floor (294.4 ps)
+   * - r16
+     - empty build folder, make signoff from a clean clone (7df2cae)
+     - global route (stopped at the end of a session, then continued into detailed routing and stopped there in favour of r17)
+     - GR before repair -33.1 / -50.9 / +339.4; after +14.7 / +6.8 / +339.4
+     - -
+     - GR after repair +12.9 / +10.1 / +11.8
+     - 0
+     - -
+     - -
+     - same figures as r17 to the tenth of a picosecond up to global route; the global-route repair stops at +6.8 ps in m16, short of its 15 ps margin
+   * - r17
+     - empty build folder, make signoff from a clean clone (7fb49b9); continued on 15c38d2 with the closing rounds
+     - final database, SIGNOFF PASS
+     - routed +23.4 / -1.3 / +340.1; final +23.5 / +18.7 / +340.1
+     - routed 0 / -1.3 / 0; final 0 / 0 / 0
+     - routed +11.8 / +8.8 / +5.3; ECO stage +11.7 / +8.4 / -7.2; final +11.7 / +9.3 / +6.0
+     - 0
+     - 0 (router, both ECO routes), DRC deck clean
+     - 96,215 standard cells
+     - core tree 307.2 to 340.7 ps inside its window; the ECO stage's clock trim buffer, timed without wires, took shift hold to -7.2 ps, and the closing rounds (21 hold buffers) mended it; every own check passes

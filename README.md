@@ -14,51 +14,48 @@ macros and three timing modes (m32, m16, shift).
 
 ## Status
 
-The design is **not signed off**. Run r15 rebuilt the block from an empty
-build folder with `make signoff` on a clean clone of commit ab1b821
-(TRAP_PAR 40) to a routed, filled GDS with no routing violation. Its ECO
-stage stopped twice on a router error (DRT-1231), and the run went on
-with `ECO_MODES=`, so the final database is the routed one with no ECO
-round and `make signoff` did not run in one piece. On it `signoff` reads
-SIGNOFF FAIL, on slack alone. m32 and m16 meet setup and hold; shift misses hold by 4.2 ps on
-44 endpoints, at scan-chain hops from the line tree's registers to the
-core tree's. Of the own checks, check-clocks fails: the core tree starts
-at 294.4 ps, under its 300 ps floor. Both stand in `signoff/pending`.
-Release 1.0 is not made.
-
-The flow of commit 7df2cae, which aims at both misses (larger global-route
-margins and a later tree window, so that no ECO route is needed), has not
-run to the end.
+Run r17 reads **SIGNOFF PASS**: `signoff run signoff/xcdr.toml --record`
+on its final database passed 28 checks, with frozen, antenna, rebuilt,
+levels, faults and record not applicable. All 10 own checks pass, each
+failing on its planted fault, and the views build and read back. r17 was
+built with `make signoff` from an empty build folder on a clean clone of
+commit 7fb49b9. It did not run in one piece: its ECO stage left shift hold
+at -7.2 ps, the closing rounds (`make close`) were added, and the run was
+continued in the same clone on commit 15c38d2, which rebuilt nothing
+before the new stage (see [runs/r17_closure.rst](runs/r17_closure.rst)).
+No build input has changed since commit 15c38d2. Release 1.0 is not made:
+it needs `make signoff` in one piece on the release commit and `signoff
+run --release`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack fails on shift hold | r15 (signoff, `--record`) |
-| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | r15 (signoff bench) |
-| M16 latency, client word to ingress queue | at most 232 cycles (273 ns) | 223 cycles at TRAP_PAR 40 (to the queue write, specification's M16 latency section); 240 cycles to `ln_tx` in the testbench | r15 (check-latency; signoff bench) |
-| setup at SS, 5% OCV | 0 ps | m32 +13.0 ps, m16 +0.8 ps, shift +341.0 ps | r15 final (signoff slack) |
-| hold at FF | 0 ps | m32 +9.6 ps, m16 +7.2 ps, shift -4.2 ps (44 of 34,160 endpoints, -61.4 ps in all) | r15 final (signoff slack), open in shift |
-| routing | no violation, no overflow | 0 after detailed routing (42 min, 14 threads), no global-route overflow | r15 |
-| placed instances (estimate) | about 50,000 | 89,142 cells after synthesis, 93,766 instances routed (taps, fill and macros apart) | r15 |
-| utilization at floorplan | 54% | 53.5% (53.9% with taps; die 203.90 x 146.88 um, core 199.58 x 142.56 um); 56.9% routed | r15 (check-utilization) |
-| clock skew per clock, m16 and m32 | at most 80 ps | 38.2 ps (clk_fc32, register-file pins included), 30.2 ps (clk_odu) | r15 (check-clocks) |
-| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 294.4 to 332.6 ps, clk_fc16 296.9 to 335.2 ps, clk_odu 175.2 to 205.3 ps at SS: floor missed by 5.6 ps | r15 (check-clocks), open |
-| west ports against the pin clocks | 0 ps | cl_tx hold +1.0 ps (m32) and +2.3 ps (m16); cl_rx and cl_tx setup met | r15 (check-pin-ports) |
-| SLVT share | at most 35% | 6.3% of cells (5,908 of 93,766), 5.9% of area | r15 (check-cells) |
-| standby standard-cell power | at most 15% of M32 load | 5.1% (2.68 mW against 52.4 mW at TT, final SPEF, 2 us netlist dumps) | r15 (check-standby) |
-| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | shortest phase 471 ps, worst resume 1,043 ns, on the final netlist | r15 (check-switch) |
-| scan, 12 chains | balanced within one flop | 1,385 to 1,386 flops, every chain shifted through the final netlist, all 16,628 SE pins fed from the enable gate | r15 (check-scan) |
-| control outputs after reset | none unknown | none unknown from rst_n rising; ready bits up at clk_odu cycle 29, final netlist | r15 (check-xprop) |
-| slew, capacitance at SS | 320 ps | met at every pin in every mode (r14: 5 pins, 442 ps) | r15 (signoff electrical) |
-| port buffers | every port buffered | met, the 12 `scan_out` ports included | r15 (signoff electrical) |
-| clock slew at TT | at most 60 ps | 30.8 ps worst of 16,638 clock pins | r15 (signoff clocks) |
-| port skew at SS | clk_fc32 at most 47.1 ps, clk_odu at most 80 ps | 8.7 ps over 138 registers, 4.8 ps over 406 | r15 (signoff clocks) |
-| static IR drop per rail | at most 2.5% | VDD 2.27%, VSS 2.42% on the m32 workload (86.3 mW at TT), fed at the M9 pins | r15 (signoff ir, power) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, every check | r17 (signoff, `--record`) |
+| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | r17 (signoff bench) |
+| M16 latency, client word to ingress queue | at most 232 cycles (273 ns) | 223 cycles at TRAP_PAR 40 (to the queue write, specification's M16 latency section); 240 cycles to `ln_tx` in the testbench | r17 (check-latency; signoff bench) |
+| setup at SS, 5% OCV | 0 ps | m32 +23.5 ps, m16 +18.7 ps, shift +340.1 ps | r17 final (signoff slack) |
+| hold at FF | 0 ps | m32 +11.7 ps, m16 +9.3 ps, shift +6.0 ps | r17 final (signoff slack) |
+| routing | no violation, no overflow | 0 after detailed routing and after each ECO route, no global-route overflow | r17 |
+| placed instances (estimate) | about 50,000 | 89,142 cells after synthesis, 96,215 standard cells routed (taps, fill and macros apart) | r17 (check-cells) |
+| utilization at floorplan | 54% | 53.5% (53.9% with taps; die 203.90 x 146.88 um, core 199.58 x 142.56 um) | r17 (check-utilization) |
+| clock skew per clock, m16 and m32 | at most 80 ps | 33.5 ps (clk_fc32 and clk_fc16, register-file pins included), 30.6 ps (clk_odu) | r17 (check-clocks) |
+| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 307.2 to 340.7 ps, clk_fc16 309.9 to 343.5 ps, clk_odu 176.6 to 207.2 ps at SS | r17 (check-clocks) |
+| west ports against the pin clocks | 0 ps | cl_tx hold +7.8 ps (m32) and +9.2 ps (m16); cl_rx and cl_tx setup met | r17 (check-pin-ports) |
+| SLVT share | at most 35% | 6.5% of cells (6,292 of 96,215), 6.2% of area | r17 (check-cells) |
+| standby standard-cell power | at most 15% of M32 load | 5.1% (2.68 mW against 52.5 mW at TT, final SPEF, 2 us netlist dumps) | r17 (check-standby) |
+| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | shortest phase 471 ps, worst resume 1,043 ns, on the final netlist | r17 (check-switch) |
+| scan, 12 chains | balanced within one flop | 1,385 to 1,386 flops, every chain shifted through the final netlist, all 16,628 SE pins fed from the enable gate | r17 (check-scan) |
+| control outputs after reset | none unknown | none unknown from rst_n rising; ready bits up at clk_odu cycle 29, final netlist | r17 (check-xprop) |
+| slew, capacitance at SS | 320 ps | met at every pin in every mode | r17 (signoff electrical) |
+| port buffers | every port buffered | met, the 12 `scan_out` ports included | r17 (signoff electrical) |
+| clock slew at TT | at most 60 ps | 28.6 ps worst of 16,638 clock pins | r17 (signoff clocks) |
+| port skew at SS | clk_fc32 at most 47.1 ps, clk_odu at most 80 ps | 9.2 ps over 138 registers, 5.3 ps over 406 | r17 (signoff clocks) |
+| static IR drop per rail | at most 2.5% | VDD 2.28%, VSS 2.43% on the m32 workload (86.5 mW at TT), fed at the M9 pins | r17 (signoff ir, power) |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes
 in [doc/integration.rst](doc/integration.rst). Runs are recorded in
-[runs/](runs/runs.rst); r15 in [runs/r15_closure.rst](runs/r15_closure.rst).
+[runs/](runs/runs.rst); r17 in [runs/r17_closure.rst](runs/r17_closure.rst).
 
 The RTL is frozen at commit 1fc0bdf apart from TRAP_PAR, whose default
 went from 48 to 40 (commit d175651): the value nearest the cell estimate
@@ -84,13 +81,13 @@ lock,design,bench,coverage,mutants` on 8 jobs, and the flow through global
 placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), followed by `signoff
 run --early` on the placed database and the floorplan and scan check on a
-broken copy, which must fail. Each step's log is in `build/xcdr/ci-logs/`.
-`.ci/run` calls it. On a clean clone of commit 37399f6 it passed 4 of 4 in
-32 minutes, with a full build running beside it. Since then its steps ran
-one by one on clean clones, each beside a full build: `ci-function` on
-commit d175651 (TRAP_PAR 40, 5 jobs, about 10 minutes) and `ci-place`,
-`ci-early` and `check-floorplan-bad` on commit 7df2cae (4 threads), all
-passing.
+broken copy, which must fail. The gate places without the timing-driven
+mode (`scripts/ci_place.tcl` wraps `flow/place.tcl`), since it judges no
+slack; the full build's placement is timing-driven. Each step's log is in
+`build/xcdr/ci-logs/`. `.ci/run` calls it. On a clean clone of commit
+61a0fd8, with an empty HOME, it passed 4 of 4 in 18 minutes beside a full
+build's detailed route (14 threads); before the placement change it took
+29 minutes.
 
 ## Full build and sign-off
 
@@ -103,16 +100,19 @@ scan-mode trees), the clock tree (tree, scan clock balance, insertion trim,
 repairs in m32, m16, shift and m32 again), routing (global route and
 repair in m16, shift and m32, then detailed routing), the ECO rounds (clock
 window, then m16, shift and m32, each skipped when there is nothing to
-mend, with one detailed route after the last) and the finish stage (fill,
-database, DEF, netlist, GDS, SPEF and the layout picture) into
-`build/xcdr/`. It then runs `signoff run signoff/xcdr.toml --record`
-whole and, beside it, the hand-off views (`make views` and their planted
-fault) and every own check with its planted fault, three at a time. The
-command's verdict is in `build/xcdr/signoff.log`, the own checks' in
+mend, with one detailed route after the last), the closing rounds (shift,
+m16 and m32 once more on the ECO rounds' routed and extracted result, the
+same way) and the finish stage (fill, database, DEF, netlist, GDS, SPEF
+and the layout picture) into `build/xcdr/`. It then runs `signoff run
+signoff/xcdr.toml --record` whole and, beside it, the hand-off views
+(`make views` and their planted fault) and every own check with its
+planted fault, three at a time. The command's verdict is in
+`build/xcdr/signoff.log`, the own checks' in
 `build/xcdr/checks/summary.txt`, and each check's figures in
 `build/xcdr/checks/NAME/result.txt`. A stage reruns when the content of
-its inputs changes. On 15 cores the stages to the routed database take
-about 2.3 hours, the sign-off step about 75 minutes (run r15).
+its inputs changes. On 15 cores the stages to the final database took
+about 4.6 hours in run r17 (two ECO routes of about 30 minutes each among
+them), and the sign-off step about 70 minutes.
 
 | own check | target | plan review finding |
 |---|---|---|
@@ -129,7 +129,7 @@ about 2.3 hours, the sign-off step about 75 minutes (run r15).
 
 ## Closed and open
 
-Closed (run r15 unless named):
+Closed (run r17 unless named):
 
 - Specification, interface, review table (R1 to R14, S1 to S5) and
   integration notes with the exception table of the three modes.
@@ -144,45 +144,43 @@ Closed (run r15 unless named):
 - Scan enable and scan mode are buffered by sized trees at placement, with
   one root buffer over the `scan_se` tree, and each `scan_out` port has a
   buffer of its own: `signoff` electrical passes at every pin.
-- Shift hold is repaired to 5 ps at the tree stage, which took 1,353
-  buffers there (r14: 8,304 at 15 ps).
-- Global route and repair in every mode, with resistance-aware layer
-  assignment (run r14a); detailed routing with no violation and no antenna
-  violation.
-- m32 and m16 meet setup and hold at every corner on the routed database,
-  and the west ports meet the pin clocks (check-pin-ports).
+- Setup and hold in m32, m16 and shift at every corner on the final
+  database (`signoff` slack, 63 of 63 items), after the ECO rounds and the
+  closing rounds.
+- Core clock tree inside its 300 to 350 ps window at SS (307.2 ps at the
+  earliest register), and the west ports meet the pin clocks
+  (check-clocks, check-pin-ports).
+- Global route with no overflow and detailed routing with no violation,
+  the two ECO routes included; no DRT-1231 stop in r17's two ECO routes.
 - Hand-off views (`make views`): GDS, abstract, Liberty models of m32 and
-  m16 at SS and FF, netlist, SPEF and SDCs, read back in a fresh session.
-- Own checks on the final database and netlist: 9 of 10 pass, and each
+  m16 at SS and FF (each corner in a session of its own), netlist, SPEF
+  and SDCs, read back in a fresh session.
+- Own checks on the final database and netlist: 10 of 10 pass, and each
   fails on its planted fault.
-- CI runs its two chains side by side.
+- CI runs its two chains side by side in about 18 minutes.
 
-Open (each stands in `signoff/pending`):
+Open:
 
-- Shift hold -4.2 ps on 44 endpoints, at scan-chain hops from the line
-  tree's registers to the core tree's. The ECO round that repaired it (661
-  hold buffers) was given up when its detailed route stopped twice on
-  DRT-1231, on pins of cells that no round had changed.
-- The core tree starts at 294.4 ps (m32) and 296.9 ps (m16), under its
-  300 ps floor: the routed tree undercut the placement estimate by 28 ps,
-  and the ECO clock round's trim (to 299.6 ps) was given up with the rest.
 - The locked `cl_*` port entries time the west ports from the block's own
   mean arrival, where the requirements time them to the pin clocks with
-  the client bank's 350 ps tree. check-pin-ports stands in and passes.
+  the client bank's 350 ps tree. check-pin-ports stands in and passes
+  (`pin_ports` in `signoff/pending`).
+- Release 1.0 (a `make signoff` in one piece on the release commit,
+  `signoff run --release`, release notes and the tag) is not done.
 
 Known weaknesses (not in `signoff/pending`):
 
-- `make signoff` has not yet run in one piece. r15 ran from an empty build
-  folder on a clean clone, but its ECO stage stopped, and the run was
-  continued with `ECO_MODES=` (see runs/r15_closure.rst). The cause of
-  DRT-1231 in the ECO route is not found; the flow of commit 7df2cae
-  passes the routed database on when it happens, and aims to need no ECO
-  route, but has not run to the end.
-- m16 setup has 0.8 ps of margin on the final database.
-- Release 1.0 (a `make signoff` in one piece on the release commit,
-  `signoff run --release`, release notes and the tag) is not done.
-- The cell count is 78% over the planned 50,000. TRAP_PAR moves it by 2%
-  at most (run r14b), and the per-port superblock stores dominate.
+- `make signoff` has not yet run in one piece: r17 was continued after
+  the closing rounds were added (see runs/r17_closure.rst). DRT-1231 in
+  an ECO route stopped r14 and r15 and did not come up in r17; its cause
+  is not found, and on it the ECO stage passes the routed database on.
+- The ECO stage's later rounds time the clock round's new nets without
+  wires; the closing rounds mend what that leaves (r17: 21 hold buffers),
+  at the cost of a second ECO route of about 40 minutes.
+- Shift hold has 6.0 ps of margin, m16 hold 9.3 ps, at FF.
+- The cell count is 92% over the planned 50,000 (96,215 routed standard
+  cells). TRAP_PAR moves it by 2% at most (run r14b), and the per-port
+  superblock stores dominate.
 - The latency margin at TRAP_PAR 40 is 9 cycles to the queue write and
   about 8 cycles (9.8 ns) to the testbench's `ln_tx` limit, on one seed.
 - Seven surviving mutants were argued by reasoning, not proved: a count's
