@@ -140,8 +140,11 @@ next four carry one 257b block:
      - 198 to 256 in bits 0 to 58; bits 59 to 65 are zero
        (ignored on ``cl_rx``)
 
-On ``cl_rx`` the first valid word after reset gives the port parity from
-its tag, and a block starts in the word after the port's invalid slot.
+On ``cl_rx`` the first valid word after reset or standby gives the port
+parity from its tag. A port aligns at its first invalid slot after that
+word and after its own enable, since an invalid slot before the parity is
+known cannot be told apart from the other port's, and a block starts in
+the word after the port's invalid slot.
 The client must send whole blocks: a block cut short, or extra invalid
 slots, is outside this interface (the block then delivers error blocks
 until the pattern holds again). On
@@ -280,7 +283,8 @@ dropped and counted. A later ``sof`` realigns the port to that word.
 ~~~~~~~~~~~~~~~
 
 A superblock carries eight 66b blocks of one port, in M32 the 66b blocks
-of two 257b blocks. Invalid blocks are replaced by error blocks before
+of two 257b blocks, paired in order from the first 257b block delivered
+after alignment. Invalid blocks are replaced by error blocks before
 coding.
 
 * Bit 0 is the flag F, 1 when all eight blocks are data. Bits
@@ -327,7 +331,10 @@ there the queue absorbs plus or minus 13 words of wander (about 2.5
 superblocks). A superblock that is not complete when it is due is
 replaced by eight idle blocks and counted in ``UNDERRUN``. A full queue
 holds its ready bit low, and each ``clk_odu`` cycle in which a port word
-waits on a low ready bit is counted in ``LNHOLD``.
+waits on a low ready bit is counted in ``LNHOLD``. The cycles in which a
+change or restart holds the line side in reset (steps 2 to 4 in Mode
+change and restarts) are not counted; those of the hold before and after
+the resets are.
 
 Configuration
 -------------

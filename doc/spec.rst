@@ -472,8 +472,8 @@ testbench has the runs below. Each prints ``BENCH PASS`` on success.
    * - run
      - checks
    * - workload
-     - sustained M32 traffic both ways; prints
-       ``FIGURE superblocks_per_us``
+     - sustained M32 traffic both ways, the first superblock after block
+       alignment; prints ``FIGURE superblocks_per_us``
    * - m16_burst
      - bursts up to 11 bits at codeword edges, uncorrectable codewords,
        counts, latency of every word
@@ -488,7 +488,7 @@ testbench has the runs below. Each prints ``BENCH PASS`` on success.
      - egress underrun and wander
    * - reset_pin, reset_core, reset_line
      - each reset alone in mid-traffic and an access in the first cycle
-       after it
+       after it; ``LNHOLD`` across a line restart
    * - standby
      - all ports off, count reads, a port enabled again
    * - config

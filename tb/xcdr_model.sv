@@ -460,6 +460,7 @@ package xcdr_model;
     longint frame_start[$];                            // block index of each frame start
     bit frame_whole[$];
     int current_frame = -1;
+    longint lead_index = -1;                           // first 257b block after block alignment
 
     function new(int port_number);
       port = port_number;
@@ -518,6 +519,10 @@ package xcdr_model;
       end
       if (frame_first) current_frame = -1;
       supers++;
+      if (lead_index >= 0) begin
+        check_lead(blocks);
+        lead_index = -1;
+      end
       if (state == 2) begin
         if (expected.size() < 8 || !match_at(0, blocks)) begin
           report_mismatch(blocks);
@@ -591,6 +596,21 @@ package xcdr_model;
       if (latency_limit_ps > 0 && latency > latency_limit_ps)
         fail($sformatf("ingress port %0d: client word %0d left ln_tx %0d ps after arrival, limit %0d ps",
                        port, word, latency, latency_limit_ps));
+    endfunction
+
+    // The first 257b block after block alignment is an error block, and the
+    // superblock pairs it with the block that follows.
+    function void check_lead(octet_t blocks);
+      int at = int'(lead_index - base_index);
+      bit good = at >= 0 && at + 8 <= expected.size();
+      for (int i = 0; i < 4; i++) if (blocks[66*i +: 66] != ERROR_BLOCK) good = 0;
+      for (int i = 4; i < 8 && good; i++) if (expected[at + i] != blocks[66*i +: 66]) good = 0;
+      if (good) return;
+      for (int i = 0; i < 8 && at >= 0 && at + i < expected.size(); i++)
+        $display("  block %0d expected %s received %s", i, block_text(i < 4 ? ERROR_BLOCK : expected[at + i]),
+                 block_text(blocks[66*i +: 66]));
+      fail($sformatf("ingress port %0d: first superblock after block alignment is not an error block and the 257b block after it",
+                     port));
     endfunction
 
     function void mark_short_frame();

@@ -220,6 +220,7 @@ module xcdr_tb;
   longint      drops_expected = 0;
   longint      holds_expected = 0;
   bit          count_holds = 0;
+  bit          restart_holds = 0;                      // a line restart keeps counting holds
   bit          short_ok = 0;
   longint      short_frames [4];
 
@@ -249,6 +250,8 @@ module xcdr_tb;
   int          tx_parity = 0;
   bit          tx_parity_known = 0;
   bit          tx_gap_port0 = 0;
+  bit          phase_taken = 0;                        // a valid cl_rx word has given the calendar phase
+  bit [1:0]    lead_wait = 0;                          // M32 port waits for its first invalid slot
 
   assign cl_rx_data  = client_m32 ? m32_data : m16_data;
   assign cl_rx_tag   = client_m32 ? m32_tag : m16_tag;
@@ -570,10 +573,15 @@ module xcdr_tb;
     slot32++;
     if (client_on[port] && unit_sources[port] != null && index == unit_gap[port]) unit_started[port] = 1;
     if (client_on[port] && unit_sources[port] != null && unit_started[port] && index != unit_gap[port]) begin
+      phase_taken = 1;
       m32_valid <= 1;
       m32_tag <= 2'(port);
       m32_data <= unit_sources[port].next_word();
     end else begin
+      if (lead_wait[port] && phase_taken) begin
+        ingress[port].lead_index = ingress[port].base_index + ingress[port].expected.size();
+        lead_wait[port] = 0;
+      end
       m32_valid <= 0;
       m32_tag <= 2'($urandom);
       m32_data <= {2'($urandom), random64()};
@@ -736,6 +744,15 @@ module xcdr_tb;
   function automatic void restart_sink(int port);
     fire_sinks[port].restart();
     if (port < 2) unit_sinks[port].restart();
+  endfunction
+
+  // An M32 port aligns at its first invalid slot after the word that gives
+  // the calendar phase, and the 257b block after that slot is the first one
+  // delivered. Idle slots before that word do not count.
+  function automatic void lead_arm(bit [1:0] ports, bit phase_known);
+    phase_taken = phase_known;
+    lead_wait = ports;
+    for (int p = 0; p < 2; p++) ingress[p].lead_index = -1;
   endfunction
 
   // Starts a freshly enabled port in both directions.
@@ -957,6 +974,7 @@ module xcdr_tb;
     bit [127:0] response;
     config_send(OP_WRITE, REG_CTRL, 32'h2, number);
     hold_begin(number);
+    count_holds = restart_holds;
     for (int p = 0; p < 4; p++) if (enables[p]) ingress[p].start_hunt(0, 0);
     hold_wait_fall();
     for (int p = 0; p < 4; p++) begin
@@ -1015,6 +1033,7 @@ module xcdr_tb;
       register_write(REG_MODE, {24'h0, enables, 4'h1});
       wait_odu(80);
       port_line = enables;
+      lead_arm(enables[1:0], 0);
       for (int p = 0; p < 4; p++) if (enables[p]) start_port(p, 1, 0);
     end else begin
       mode_change(0, enables, offsets, end_ps);
@@ -1473,6 +1492,7 @@ module xcdr_tb;
     register_write(REG_MODE, 32'h0000_0031);
     wait_odu(80);
     port_line = 4'b0011;
+    lead_arm(2'b11, 0);
     for (int p = 0; p < 2; p++) start_port(p, 1, 0);
     wait_sync(4'b0011, 3.0, "rst_n");
     set_client_strict(1);
@@ -1542,6 +1562,7 @@ module xcdr_tb;
     int offsets [4] = '{1, 2, 0, 3};
     longint end_ps;
     bit [31:0] status;
+    bit [31:0] held;
     tx_ready_mode = 1;
     tx_ready_percent = 90;
     bring_up(0, 4'hF, offsets);
@@ -1549,7 +1570,14 @@ module xcdr_tb;
     set_client_strict(1);
     raw_send(3'd4, 1, 2);
     wait_ns(400.0);
+
+    // the mapper keeps port words waiting through the restart
+    register_read(REG_LNHOLD, held);
+    holds_expected = 0;
+    count_holds = 1;
+    restart_holds = 1;
     line_restart(0, 4'hF, end_ps);
+    restart_holds = 0;
     register_read(REG_STATUS, status);
     if (status != 32'h0000_00F0) fail($sformatf("STATUS %08h after the line restart, lock must survive", status));
     // Ingress resumes at the next frame, which is at most two frame times away.
@@ -1558,6 +1586,13 @@ module xcdr_tb;
     register_expect(REG_MODE, 32'h0000_00F0);
     count_expect(REG_LNDROP, 2, "LNDROP across the line restart");
     for (int p = 0; p < 4; p++) count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d", p));
+
+    // LNHOLD skips the cycles with the line side in reset, at least 8 of them
+    count_holds = 0;
+    register_read(REG_LNHOLD, held);
+    $display("LNHOLD %0d across the line restart, a port word held in %0d cycles", held, holds_expected);
+    if (held + 8 > holds_expected)
+      fail($sformatf("LNHOLD reads %0d after %0d held cycles, so it counted cycles with the line side in reset", held, holds_expected));
   endtask
 
   task automatic run_standby();
@@ -1632,6 +1667,7 @@ module xcdr_tb;
     register_write(REG_MODE, 32'h0000_0031);
     port_line[1] = 1;
     wait_odu(80);
+    lead_arm(2'b10, 1);
     start_port(1, 1, 0);
     wait_sync(4'b0010, 3.0, "the second port enable");
     mapper_on[1] = 0;

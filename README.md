@@ -134,9 +134,14 @@ Closed (run r17 unless named):
 - Specification, interface, review table (R1 to R14, S1 to S5) and
   integration notes with the exception table of the three modes.
 - Full RTL of every unit, TRAP_PAR 40.
-- Testbench and reference model: all 11 runs pass on the RTL and in
-  `signoff`'s gatesim. Coverage and mutants pass; 7 mutants survive and
-  are argued below.
+- Testbench and reference model: all 11 runs pass on the RTL, and they
+  passed in `signoff`'s gatesim in r17. Coverage and mutants pass; 5
+  mutants survive and are argued below. Two checks added after r17 catch
+  the former survivors in the resets of the `ig_in` word count and the
+  `ln_rx` valid flag: the first M32 superblock after block alignment
+  (an error block paired with the next 257b block), and LNHOLD across a
+  line restart, which the interface document now defines without the
+  cycles in which the line side is in reset.
 - M16 latency has one definition in the specification, to the queue write
   of a word's last bit: check-latency counts 223 cycles at TRAP_PAR 40. The
   bench's figure (240 cycles) is to the `ln_tx` transfer and is named
@@ -183,12 +188,27 @@ Known weaknesses (not in `signoff/pending`):
   superblock stores dominate.
 - The latency margin at TRAP_PAR 40 is 9 cycles to the queue write and
   about 8 cycles (9.8 ns) to the testbench's `ln_tx` limit, on one seed.
-- Seven surviving mutants were argued by reasoning, not proved: a count's
-  bit 14 (16,384 corrected or uncorrectable codewords on one port), an
-  M32 word count that the calendar's idle slot resets, `ig_lock`'s first
-  flag on clear, the egress round robin order, an `eg_xcode` slot compare,
-  and the resets of the `ig_in` count and the `ln_rx` valid flag. The last
-  shows a gap in the interface document: LNHOLD during a line-side reset
-  is not defined.
+- Five surviving mutants are argued by reasoning, not proved:
+  - Bit 14 of the count read path in `core_cnt` (CORR0 to CORR3, UNC0
+    and UNC1) shows only after 16,384 codewords on one port between two
+    reads: 2,097,152 `clk_fc16` cycles or 2.47 ms. The bench simulates
+    about 75 us of M16 traffic a second, so that run alone would take
+    about 33 s of the 40 s that all runs share, and gatesim and the
+    mutants repeat every run.
+  - `ig_in` comparing its spoiled M32 word count with 5 instead of 4
+    shows only after eight valid words of a port with no invalid slot,
+    which is outside the interface. Even then the extra block comes at
+    least 16 cycles after the one before, so the descrambler flags it as
+    an error block.
+  - `ig_lock` setting its first flag on clear: the flag is read only when
+    a codeword finishes in lock, and gaining lock sets it anyway.
+  - The egress ungearbox's round robin turned into a fixed order changes
+    only which of two ports asking in the same cycle is read first. Each
+    port has at most one read in flight and a superblock's time for five
+    reads, and the port traces of all 11 runs are the same cycle for
+    cycle with and without it.
+  - `eg_xcode`'s `part3 == j` stuck at 1 for block 2 of the 257b coder:
+    block 2 is written at part 2 of every unit and read at part 3, and no
+    write to that port's entry falls in between.
 - Figures that rest on the register files' typical-only model (their
   paths, their clock pins, power and IR drop) are estimates.
