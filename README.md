@@ -23,9 +23,17 @@ commit 7fb49b9. It did not run in one piece: its ECO stage left shift hold
 at -7.2 ps, the closing rounds (`make close`) were added, and the run was
 continued in the same clone on commit 15c38d2, which rebuilt nothing
 before the new stage (see [runs/r17_closure.rst](runs/r17_closure.rst)).
-No build input has changed since commit 15c38d2. Release 1.0 is not made:
-it needs `make signoff` in one piece on the release commit and `signoff
-run --release`.
+No build input has changed since commit 15c38d2. Commit 991b031 added two
+testbench checks and changed only the testbench and documents.
+
+Release 1.0 is not made. Run r18, `make signoff` in one piece on a clean
+clone of commit 49d6327, reproduced every r17 figure through detailed routing,
+but this machine runs the flow about twice as slowly as r17's, and the
+run was stopped at the end of the session with its stamps in place (see
+[runs/r18_release.rst](runs/r18_release.rst)). The same command in the
+same clone resumes it at the ECO stage. The release then needs the rest
+of r18, `signoff run --release` on its final database, the release notes
+and the tag.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -179,6 +187,12 @@ Known weaknesses (not in `signoff/pending`):
   the closing rounds were added (see runs/r17_closure.rst). DRT-1231 in
   an ECO route stopped r14 and r15 and did not come up in r17; its cause
   is not found, and on it the ECO stage passes the routed database on.
+- On the machine of run r18 the stages run about twice as slowly as in
+  r17 (global route and repair 98 minutes against 51, detailed routing
+  123 against 48), so a whole `make signoff` there takes about eleven
+  hours and has to be resumed from its stamps in a second session. Long
+  parts of the global-route steps ran on one core, so more threads would
+  not help much there; this was not measured.
 - The ECO stage's later rounds time the clock round's new nets without
   wires; the closing rounds mend what that leaves (r17: 21 hold buffers),
   at the cost of a second ECO route of about 40 minutes.
