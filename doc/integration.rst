@@ -435,7 +435,11 @@ Open items
 * Run r17 reads SIGNOFF PASS, but its ``make signoff`` did not run in one
   piece (the closing rounds were added during the run), and release 1.0,
   a run in one piece on the release commit with ``signoff run
-  --release``, is not made yet.
+  --release``, is not made yet. Run r18, that run on commit 49d6327,
+  reproduced every r17 figure on its final database, and all own checks
+  and the views passed, but its sign-off step failed on the time-out of
+  the m32 timing sessions; the sign-off configuration now allows three
+  times the time-out, and the step is to run again on the same database.
 * The share of the 2.5% static drop between the block and the top is not
   set. The block alone takes up to 2.43% of it in r17.
 * The views have not been read into a top-level run.

@@ -222,11 +222,11 @@ Area is the instance count and the utilization of the core.
      - core tree 307.2 to 340.7 ps inside its window; the ECO stage's clock trim buffer, timed without wires, took shift hold to -7.2 ps, and the closing rounds (21 hold buffers) mended it; every own check passes
    * - r18
      - empty build folder, make signoff from a clean clone (49d6327, build inputs of 15c38d2)
-     - routed (stopped at the end of the session in the ECO stage)
-     - GR before repair -33.1 / -50.9 / +339.4; after +14.7 / +6.8 / +339.4; routed +23.4 / -1.3 / +340.1
-     - routed 0 / -1.3 / 0
-     - GR after repair +12.9 / +10.1 / +11.8; routed +11.8 / +8.8 / +5.3
+     - final database, sign-off step: SIGNOFF FAIL on time-outs (resumed once at the ECO stage from its stamps)
+     - routed +23.4 / -1.3 / +340.1; final +23.5 / +18.7 / +340.1 (finish stage's reports)
+     - routed 0 / -1.3 / 0; final 0 / 0 / 0
+     - routed +11.8 / +8.8 / +5.3; ECO stage +11.7 / +8.4 / -7.2; final +11.7 / +9.3 / +6.0
      - 0
-     - 0 (router)
-     - -
-     - every figure equal to r17's so far; about twice as slow as r17's machine, so stopped at the end of the session with its stamps, to be resumed at the ECO stage
+     - 0 (router, both ECO routes), DRC deck clean
+     - 96,215 standard cells
+     - every figure equal to r17's, the layout picture byte for byte; own checks 20 of 20 and views pass; the sign-off run's timing group failed on the 60-minute time-out of the m32 sessions on this slower, loaded machine, so patience = 3 goes into the sign-off configuration

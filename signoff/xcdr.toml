@@ -1,6 +1,12 @@
 include = "signoff/xcdr.limits.toml"
 design = "design.json"
 
+# Every tool's time-out times three. In run r18 the m32 timing sessions (one per corner)
+# were still writing their per-register clock tables after 60 minutes, the default
+# time-out, on a machine that runs the flow about half as fast as r17's, and the timing
+# group failed on the time-out alone; the m16 and shift sessions took 8 to 16 minutes.
+patience = 3
+
 # The logic checks can run on an earlier stage's database with -D stage=cts.
 [vars]
 stage = "final"

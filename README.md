@@ -26,14 +26,26 @@ before the new stage (see [runs/r17_closure.rst](runs/r17_closure.rst)).
 No build input has changed since commit 15c38d2. Commit 991b031 added two
 testbench checks and changed only the testbench and documents.
 
-Release 1.0 is not made. Run r18, `make signoff` in one piece on a clean
-clone of commit 49d6327, reproduced every r17 figure through detailed routing,
-but this machine runs the flow about twice as slowly as r17's, and the
-run was stopped at the end of the session with its stamps in place (see
-[runs/r18_release.rst](runs/r18_release.rst)). The same command in the
-same clone resumes it at the ECO stage. The release then needs the rest
-of r18, `signoff run --release` on its final database, the release notes
-and the tag.
+Release 1.0 is not made. Run r18, `make signoff` on a clean clone of
+commit 49d6327 from an empty build folder (resumed once at the ECO stage
+from its content stamps, with nothing changed), reproduced every r17
+figure on its final database, down to the layout picture. All 10 own
+checks pass with their planted faults, the views read back, and 19
+sign-off checks pass, but its sign-off run reads **SIGNOFF FAIL**: the
+three m32 timing sessions were stopped by the command's 60-minute
+time-out on this machine, which runs about half as fast as r17's and was
+loaded further by a `--release` run beside it, so the eight checks of the
+timing group judged nothing (see [runs/r18_release.rst](runs/r18_release.rst)).
+The sign-off configuration now sets `patience = 3`, the command's setting
+for a large design. The sign-off step is to run again on r18's final
+database, whose build inputs this commit leaves unchanged, followed by
+`signoff run --release`, the release notes and the tag.
+
+The figures in the table come from r17 (commit 15c38d2's build inputs).
+r18 gave the same figures in every row that its checks measured; the rows
+judged by the sign-off timing group (setup, hold, slew, port buffers,
+clock slew, port skew) were not judged in r18, whose finish-stage reports
+read the same setup and hold as r17's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -179,7 +191,9 @@ Open:
   the client bank's 350 ps tree. check-pin-ports stands in and passes
   (`pin_ports` in `signoff/pending`).
 - Release 1.0 (a `make signoff` in one piece on the release commit,
-  `signoff run --release`, release notes and the tag) is not done.
+  `signoff run --release`, release notes and the tag) is not done. r18
+  built the release database and passed every own check, but its sign-off
+  run failed on the time-outs of the m32 timing sessions (see Status).
 
 Known weaknesses (not in `signoff/pending`):
 
@@ -193,6 +207,11 @@ Known weaknesses (not in `signoff/pending`):
   hours and has to be resumed from its stamps in a second session. Long
   parts of the global-route steps ran on one core, so more threads would
   not help much there; this was not measured.
+- The sign-off command's m32 timing sessions take about an hour on that
+  machine, against 8 to 16 minutes for m16 and shift; the time goes into
+  the per-register clock table after the setup and hold reports. The
+  cause of the difference between the modes is not found. With
+  `patience = 3` the time-out is three hours.
 - The ECO stage's later rounds time the clock round's new nets without
   wires; the closing rounds mend what that leaves (r17: 21 hold buffers),
   at the cost of a second ECO route of about 40 minutes.
