@@ -7,9 +7,11 @@ runs its core on ``clk_fc16`` or ``clk_fc32`` through a clock mux
 and its line side on ``clk_odu``. Signals use M1 to M7, and M8 and M9
 carry the block's power mesh.
 
-Figures below come from run r17 (TRAP_PAR 40), whose final database reads
-SIGNOFF PASS, unless another run is named. Release 1.0 is not made yet
-(see Open items).
+Figures below come from release 1.0 (TRAP_PAR 40), unless another run is
+named: run r18 built its final database on commit 49d6327, and run r18b,
+``make signoff`` on the release commit fbbe2a9, read SIGNOFF PASS on it.
+Every figure quoted here equals that of the earlier run r17 (see the
+release notes, Release 1.0).
 
 Views
 -----
@@ -59,7 +61,7 @@ insertion. Note that the minimum clock-tree path of ``clk_fc16`` and
 a local buffer beside the clock pins, outside the balanced tree (under 1 ps
 in r13, where they were on the pins). A top that balances its tree against
 the models must use the maximum clock-tree path (340.8 ps for the rising
-core clock in ``xcdr_m32_slow`` of r17).
+core clock in ``xcdr_m32_slow`` of r18).
 
 The mode SDCs are the block's sign-off constraints, and they source the
 sign-off command's SDC helper for ``at_mean_arrival`` from its
@@ -121,7 +123,7 @@ VDD nine at x = 8.56 + 21.6k um (k = 0 to 8), the left edges given. M8 is
 obstructed over the block, so the top reaches these pins on M9 at the same
 21.6 um pitch. Nothing else of the block is on M9.
 
-Sign-off on r17 read a static drop of 2.28% on VDD and 2.43% on VSS with
+Sign-off on r18 read a static drop of 2.28% on VDD and 2.43% on VSS with
 the block fed at its M9 pins, on the M32 workload and with each register
 file taken at 1.5 mW. The specification's limit is 2.5% per rail, and the
 top's drop to these pins comes on top of these figures, because the drops
@@ -131,7 +133,7 @@ yet (see Open items).
 Clocks
 ------
 
-.. list-table:: Clocks and insertion from the pin in r17 (ps)
+.. list-table:: Clocks and insertion from the pin in r18 (ps)
    :header-rows: 1
 
    * - clock
@@ -182,7 +184,7 @@ included.
 * The client PCS bank runs on the same two clocks behind its own
   selection, and its tree is 350 ps from the pin. Both blocks are timed to
   the pin clocks, so our core tree is built to lie between 300 and 350 ps
-  at SS. In r17 it runs from 307.2 to 340.7 ps in m32 (309.9 to 343.5 ps
+  at SS. In r18 it runs from 307.2 to 340.7 ps in m32 (309.9 to 343.5 ps
   in m16, register-file pins included), and the west ports meet hold
   against the pin clocks by 7.8 ps in m32 and 9.2 ps in m16
   (``check-pin-ports``).
@@ -266,7 +268,7 @@ Reset and mode change
   and restarts).
 * STATUS bit 0 gives the active mode and bit 1 a change in progress. After
   the change the block takes the calendar phase from ``cl_rx_tag`` again,
-  and an M16 port at codeword alignment relocks in under 1 us. On r17's
+  and an M16 port at codeword alignment relocks in under 1 us. On r18's
   final netlist the switch check saw 20 switches at random phase with the
   shortest mux phase at 471 ps and traffic error-free again within 1,043 ns.
 
@@ -432,14 +434,6 @@ registers and pass through no macro.
 Open items
 ----------
 
-* Run r17 reads SIGNOFF PASS, but its ``make signoff`` did not run in one
-  piece (the closing rounds were added during the run), and release 1.0,
-  a run in one piece on the release commit with ``signoff run
-  --release``, is not made yet. Run r18, that run on commit 49d6327,
-  reproduced every r17 figure on its final database, and all own checks
-  and the views passed, but its sign-off step failed on the time-out of
-  the m32 timing sessions; the sign-off configuration now allows three
-  times the time-out, and the step is to run again on the same database.
 * The share of the 2.5% static drop between the block and the top is not
-  set. The block alone takes up to 2.43% of it in r17.
+  set. The block alone takes up to 2.43% of it in r18.
 * The views have not been read into a top-level run.

@@ -1,5 +1,12 @@
-Run r18: release build, sign-off step failed on a time-out
-==========================================================
+Run r18: release build, and release 1.0 (r18b)
+==============================================
+
+Summary: r18 built the release database and passed every own check, but
+its first sign-off step failed on a time-out (sections below). With
+``patience = 3`` in the sign-off configuration (commit fbbe2a9), the same
+``make signoff`` on fbbe2a9 went straight to the sign-off step on r18's
+final database and read SIGNOFF PASS; that run is r18b, at the end of
+this record, with the ``--release`` run that followed it.
 
 ``make signoff THREADS=8 DRT_THREADS=14`` on a clean clone of commit
 49d6327 with an empty build folder. Its build inputs have the content of
@@ -238,3 +245,83 @@ size, structure, design, bench (17 of 17), grid, coverage, crossings,
 lvs, equiv, gatesim (22 of 22), placement, power, macros, drc, mutants
 (all draw 26 of 30, control draw 17 of 20 at this commit's testbench), ir
 (VDD 2.28%, VSS 2.43%), rtl, routing and goals.
+
+Run r18b: the sign-off step again, and release 1.0
+--------------------------------------------------
+
+In the same clone, ``git pull`` fast-forwarded from 49d6327 to fbbe2a9,
+which changed only the testbench and its model (the two checks of
+991b031), documents, records and the sign-off configuration's
+``patience``. Then
+``make signoff THREADS=8 DRT_THREADS=14`` ran from 23:42 to 01:16. Every
+stage kept its content stamp, so make rebuilt nothing and went straight
+to the sign-off step on r18's final database (written at 20:54). Nothing
+else ran on the machine beside it but two one-core OpenROAD sessions
+(below) and, from 01:13, once every timing session had ended, the
+``--release`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of ``make signoff`` on fbbe2a9
+     - verdict
+   * - ``signoff run signoff/xcdr.toml -j 8 --record``
+     - SIGNOFF PASS: 27 passed; lock, frozen, antenna, rebuilt, levels,
+       faults and record not applicable (5,680 s)
+   * - own checks and their planted faults
+     - 20 of 20 steps pass, every figure equal to r17's and to r18's
+       first step
+   * - hand-off views and their planted fault
+     - written and read back, the same counts as above (444 signal pins;
+       638 and 639 arc sets); the fault fails the read-back as it must
+
+Each step wrote status 0 (``build/xcdr/signoff-run.status``,
+``build/xcdr/views.status``). The sign-off run's figures:
+
+* slack, 63 of 63 items: setup at SS +23.5 ps (m32), +18.7 ps (m16),
+  +340.1 ps (shift); hold at FF +11.7 ps (m32), +9.3 ps (m16), +6.0 ps
+  (shift); the worst path of each mode is in runs/r18_worst_paths.txt,
+  written by ``scripts/worst_paths.py`` from the run's reports, and is
+  the same path as r17's
+* electrical 19 of 19, clocks 21 of 21, sdc 32 of 32, constrained 26 of
+  26, exceptions 3 of 3, corners 14 of 14, parasitics 3 of 3
+* mutants: all draw 26 of 30 (bar 85%), control draw 19 of 20 (bar 70%)
+  with the testbench of 991b031; the survivors are 9, 17, 28 and 29 (all)
+  and 106 (control), argued in the README
+* ir: VDD 2.28%, VSS 2.43%; power 86.5 mW on the m32 workload
+* ``runs/signoff.csv`` was rewritten with the same 15 figures as r17's,
+  byte for byte
+
+The m32 timing sessions wrote their setup and hold reports after about
+12 minutes and their per-register clock tables after 50 to 60 minutes
+(14.4 MB each), against 8 to 16 minutes for the m16 and shift sessions
+(14.8 to 15.0 MB): inside the 180-minute time-out, but the cause of the
+difference is still not found. One candidate was tested and ruled out:
+two one-core OpenROAD sessions on the final database at SS, with the m32
+SDC as committed and with its two Fire false paths taken out, took 41 s
+and 33 s for their first setup report and 0.4 s and 0.6 s to walk the
+clock paths of all 16,645 register clock pins, with the same tag count
+(67,496). The Fire exceptions therefore do not explain an hour. The
+command's own scripts were not read.
+
+``signoff run signoff/xcdr.toml --release -j 6 --out
+build/signoff_release`` started at 01:13 on the same final database:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xcdr: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
+
+It ran 7,613 s, the three m32 timing sessions again the longest part. It
+judged the same database (the same SHA-256 of the final database, GDS,
+netlist and SDCs in its report as in the ``--record`` run: 45a53ce8... for
+``xcdr.odb``, e13bc1ef... for ``xcdr.gds``) and read the same figures:
+slack 63 of 63, mutants 26 of 30 and 19 of 20, ir 2.28% and 2.43%. Its
+record check (17 items) compared the run's 15 figures with
+``runs/signoff.csv`` and found every one equal, with none missing; in the
+``--record`` run that check is not applicable, since that run writes the
+file.
+
+Release 1.0 is commit fbbe2a9, tagged ``v1.0``; the release notes are in
+doc/release.rst.

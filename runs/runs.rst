@@ -230,3 +230,13 @@ Area is the instance count and the utilization of the core.
      - 0 (router, both ECO routes), DRC deck clean
      - 96,215 standard cells
      - every figure equal to r17's, the layout picture byte for byte; own checks 20 of 20 and views pass; the sign-off run's timing group failed on the 60-minute time-out of the m32 sessions on this slower, loaded machine, so patience = 3 goes into the sign-off configuration
+   * - r18b
+     - r18's final database; the sign-off step of make signoff on commit fbbe2a9 (patience = 3), whose build inputs equal 49d6327's, so no stage was rebuilt
+     - sign-off step: SIGNOFF PASS; then signoff run --release: SIGNOFF PASS, 28 checks passed
+     - final +23.5 / +18.7 / +340.1 (signoff slack)
+     - 0 / 0 / 0
+     - +11.7 / +9.3 / +6.0 (signoff slack)
+     - 0
+     - 0 (signoff routing and drc)
+     - 96,215 standard cells
+     - release 1.0: 27 sign-off checks pass, own checks 20 of 20 and the views pass, every figure equal to r17's; m32 timing sessions took 50 to 60 minutes each against the 180-minute time-out

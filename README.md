@@ -14,68 +14,61 @@ macros and three timing modes (m32, m16, shift).
 
 ## Status
 
-Run r17 reads **SIGNOFF PASS**: `signoff run signoff/xcdr.toml --record`
-on its final database passed 28 checks, with frozen, antenna, rebuilt,
-levels, faults and record not applicable. All 10 own checks pass, each
-failing on its planted fault, and the views build and read back. r17 was
-built with `make signoff` from an empty build folder on a clean clone of
-commit 7fb49b9. It did not run in one piece: its ECO stage left shift hold
-at -7.2 ps, the closing rounds (`make close`) were added, and the run was
-continued in the same clone on commit 15c38d2, which rebuilt nothing
-before the new stage (see [runs/r17_closure.rst](runs/r17_closure.rst)).
-No build input has changed since commit 15c38d2. Commit 991b031 added two
-testbench checks and changed only the testbench and documents.
+Release 1.0 is commit fbbe2a9, tagged `v1.0` (release notes in
+[doc/release.rst](doc/release.rst)). Its run, r18b, reads **SIGNOFF
+PASS**: `make signoff THREADS=8 DRT_THREADS=14` on a clean clone of
+fbbe2a9, with the final database that run r18 built in that clone from an
+empty build folder on commit 49d6327, whose build inputs fbbe2a9 leaves
+unchanged, so no stage was rebuilt. `signoff run signoff/xcdr.toml
+--record` passed 27 checks, with lock, frozen, antenna, rebuilt, levels,
+faults and record not applicable (lock because the clone lies outside the
+project's home; `--only lock` on a checkout of 49d6327 under it passed).
+All 10 own checks pass, each failing on its planted fault, and the views
+build and read back. `signoff run signoff/xcdr.toml --release` on the
+same database read **SIGNOFF PASS** as well: 28 checks passed, with the record check
+finding all 15 figures equal to `runs/signoff.csv` (see
+[runs/r18_release.rst](runs/r18_release.rst)).
 
-Release 1.0 is not made. Run r18, `make signoff` on a clean clone of
-commit 49d6327 from an empty build folder (resumed once at the ECO stage
-from its content stamps, with nothing changed), reproduced every r17
-figure on its final database, down to the layout picture. All 10 own
-checks pass with their planted faults, the views read back, and 19
-sign-off checks pass, but its sign-off run reads **SIGNOFF FAIL**: the
-three m32 timing sessions were stopped by the command's 60-minute
-time-out on this machine, which runs about half as fast as r17's and was
-loaded further by a `--release` run beside it, so the eight checks of the
-timing group judged nothing (see [runs/r18_release.rst](runs/r18_release.rst)).
-The sign-off configuration now sets `patience = 3`, the command's setting
-for a large design. The sign-off step is to run again on r18's final
-database, whose build inputs this commit leaves unchanged, followed by
-`signoff run --release`, the release notes and the tag.
+r18 itself built the database with `make signoff` in one command line,
+resumed once at the ECO stage from its content stamps with nothing
+changed; its first sign-off step failed on the 60-minute time-out of the
+m32 timing sessions, and the sign-off configuration then set
+`patience = 3` (commit fbbe2a9). Every r18 figure equals that of run r17
+(commit 15c38d2's build inputs), to the layout picture byte for byte.
 
-The figures in the table come from r17 (commit 15c38d2's build inputs).
-r18 gave the same figures in every row that its checks measured; the rows
-judged by the sign-off timing group (setup, hold, slew, port buffers,
-clock slew, port skew) were not judged in r18, whose finish-stage reports
-read the same setup and hold as r17's.
+The figures in the table come from r18b, the sign-off step of release
+1.0, on the database that r18 built; r17 gave the same in every row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, every check | r17 (signoff, `--record`) |
-| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | r17 (signoff bench) |
-| M16 latency, client word to ingress queue | at most 232 cycles (273 ns) | 223 cycles at TRAP_PAR 40 (to the queue write, specification's M16 latency section); 240 cycles to `ln_tx` in the testbench | r17 (check-latency; signoff bench) |
-| setup at SS, 5% OCV | 0 ps | m32 +23.5 ps, m16 +18.7 ps, shift +340.1 ps | r17 final (signoff slack) |
-| hold at FF | 0 ps | m32 +11.7 ps, m16 +9.3 ps, shift +6.0 ps | r17 final (signoff slack) |
-| routing | no violation, no overflow | 0 after detailed routing and after each ECO route, no global-route overflow | r17 |
-| placed instances (estimate) | about 50,000 | 89,142 cells after synthesis, 96,215 standard cells routed (taps, fill and macros apart) | r17 (check-cells) |
-| utilization at floorplan | 54% | 53.5% (53.9% with taps; die 203.90 x 146.88 um, core 199.58 x 142.56 um) | r17 (check-utilization) |
-| clock skew per clock, m16 and m32 | at most 80 ps | 33.5 ps (clk_fc32 and clk_fc16, register-file pins included), 30.6 ps (clk_odu) | r17 (check-clocks) |
-| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 307.2 to 340.7 ps, clk_fc16 309.9 to 343.5 ps, clk_odu 176.6 to 207.2 ps at SS | r17 (check-clocks) |
-| west ports against the pin clocks | 0 ps | cl_tx hold +7.8 ps (m32) and +9.2 ps (m16); cl_rx and cl_tx setup met | r17 (check-pin-ports) |
-| SLVT share | at most 35% | 6.5% of cells (6,292 of 96,215), 6.2% of area | r17 (check-cells) |
-| standby standard-cell power | at most 15% of M32 load | 5.1% (2.68 mW against 52.5 mW at TT, final SPEF, 2 us netlist dumps) | r17 (check-standby) |
-| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | shortest phase 471 ps, worst resume 1,043 ns, on the final netlist | r17 (check-switch) |
-| scan, 12 chains | balanced within one flop | 1,385 to 1,386 flops, every chain shifted through the final netlist, all 16,628 SE pins fed from the enable gate | r17 (check-scan) |
-| control outputs after reset | none unknown | none unknown from rst_n rising; ready bits up at clk_odu cycle 29, final netlist | r17 (check-xprop) |
-| slew, capacitance at SS | 320 ps | met at every pin in every mode | r17 (signoff electrical) |
-| port buffers | every port buffered | met, the 12 `scan_out` ports included | r17 (signoff electrical) |
-| clock slew at TT | at most 60 ps | 28.6 ps worst of 16,638 clock pins | r17 (signoff clocks) |
-| port skew at SS | clk_fc32 at most 47.1 ps, clk_odu at most 80 ps | 9.2 ps over 138 registers, 5.3 ps over 406 | r17 (signoff clocks) |
-| static IR drop per rail | at most 2.5% | VDD 2.28%, VSS 2.43% on the m32 workload (86.5 mW at TT), fed at the M9 pins | r17 (signoff ir, power) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, every check | r18b (signoff, `--record`) |
+| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | r18b (signoff bench) |
+| M16 latency, client word to ingress queue | at most 232 cycles (273 ns) | 223 cycles at TRAP_PAR 40 (to the queue write, specification's M16 latency section); 240 cycles to `ln_tx` in the testbench | r18b (check-latency; signoff bench) |
+| setup at SS, 5% OCV | 0 ps | m32 +23.5 ps, m16 +18.7 ps, shift +340.1 ps | r18b final (signoff slack) |
+| hold at FF | 0 ps | m32 +11.7 ps, m16 +9.3 ps, shift +6.0 ps | r18b final (signoff slack) |
+| routing | no violation, no overflow | 0 after detailed routing and after each ECO route, no global-route overflow | r18 (router); r18b (signoff routing, drc) |
+| placed instances (estimate) | about 50,000 | 89,142 cells after synthesis, 96,215 standard cells routed (taps, fill and macros apart) | r18 (synthesis); r18b (check-cells) |
+| utilization at floorplan | 54% | 53.5% (53.9% with taps; die 203.90 x 146.88 um, core 199.58 x 142.56 um) | r18b (check-utilization) |
+| clock skew per clock, m16 and m32 | at most 80 ps | 33.5 ps (clk_fc32 and clk_fc16, register-file pins included), 30.6 ps (clk_odu) | r18b (check-clocks) |
+| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 307.2 to 340.7 ps, clk_fc16 309.9 to 343.5 ps, clk_odu 176.6 to 207.2 ps at SS | r18b (check-clocks) |
+| west ports against the pin clocks | 0 ps | cl_tx hold +7.8 ps (m32) and +9.2 ps (m16); cl_rx and cl_tx setup met | r18b (check-pin-ports) |
+| SLVT share | at most 35% | 6.5% of cells (6,292 of 96,215), 6.2% of area | r18b (check-cells) |
+| standby standard-cell power | at most 15% of M32 load | 5.1% (2.68 mW against 52.5 mW at TT, final SPEF, 2 us netlist dumps) | r18b (check-standby) |
+| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | shortest phase 471 ps, worst resume 1,043 ns, on the final netlist | r18b (check-switch) |
+| scan, 12 chains | balanced within one flop | 1,385 to 1,386 flops, every chain shifted through the final netlist, all 16,628 SE pins fed from the enable gate | r18b (check-scan) |
+| control outputs after reset | none unknown | none unknown from rst_n rising; ready bits up at clk_odu cycle 29, final netlist | r18b (check-xprop) |
+| slew, capacitance at SS | 320 ps | met at every pin in every mode | r18b (signoff electrical) |
+| port buffers | every port buffered | met, the 12 `scan_out` ports included | r18b (signoff electrical) |
+| clock slew at TT | at most 60 ps | 28.6 ps worst of 16,638 clock pins | r18b (signoff clocks) |
+| port skew at SS | clk_fc32 at most 47.1 ps, clk_odu at most 80 ps | 9.2 ps over 138 registers, 5.3 ps over 406 | r18b (signoff clocks) |
+| static IR drop per rail | at most 2.5% | VDD 2.28%, VSS 2.43% on the m32 workload (86.5 mW at TT), fed at the M9 pins | r18b (signoff ir, power) |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes
 in [doc/integration.rst](doc/integration.rst). Runs are recorded in
-[runs/](runs/runs.rst); r17 in [runs/r17_closure.rst](runs/r17_closure.rst).
+[runs/](runs/runs.rst); r17 in [runs/r17_closure.rst](runs/r17_closure.rst), r18 and
+the release in [runs/r18_release.rst](runs/r18_release.rst).
 
 The RTL is frozen at commit 1fc0bdf apart from TRAP_PAR, whose default
 went from 48 to 40 (commit d175651): the value nearest the cell estimate
@@ -107,7 +100,8 @@ slack; the full build's placement is timing-driven. Each step's log is in
 `build/xcdr/ci-logs/`. `.ci/run` calls it. On a clean clone of commit
 61a0fd8, with an empty HOME, it passed 4 of 4 in 18 minutes beside a full
 build's detailed route (14 threads); before the placement change it took
-29 minutes.
+29 minutes. On a clean clone of fbbe2a9 it passed 4 of 4 in about 25
+minutes on the slower machine of run r18.
 
 ## Full build and sign-off
 
@@ -132,7 +126,9 @@ planted fault, three at a time. The command's verdict is in
 `build/xcdr/checks/NAME/result.txt`. A stage reruns when the content of
 its inputs changes. On 15 cores the stages to the final database took
 about 4.6 hours in run r17 (two ECO routes of about 30 minutes each among
-them), and the sign-off step about 70 minutes.
+them), and the sign-off step about 70 minutes. On the slower machine of
+runs r18 and r18b the stages took about eight and a half hours and the sign-off step
+94 minutes, its m32 timing sessions the longest part.
 
 | own check | target | plan review finding |
 |---|---|---|
@@ -149,14 +145,16 @@ them), and the sign-off step about 70 minutes.
 
 ## Closed and open
 
-Closed (run r17 unless named):
+Closed (run r18b, the sign-off step of release 1.0 on r18's database,
+unless named):
 
 - Specification, interface, review table (R1 to R14, S1 to S5) and
   integration notes with the exception table of the three modes.
 - Full RTL of every unit, TRAP_PAR 40.
 - Testbench and reference model: all 11 runs pass on the RTL, and they
-  passed in `signoff`'s gatesim in r17. Coverage and mutants pass; 5
-  mutants survive and are argued below. Two checks added after r17 catch
+  passed in `signoff`'s gatesim in r18b. Coverage and mutants pass (all
+  draw 26 of 30, control draw 19 of 20); 5 mutants survive and are
+  argued below. Two checks added after r17 catch
   the former survivors in the resets of the `ig_in` word count and the
   `ln_rx` valid flag: the first M32 superblock after block alignment
   (an error block paired with the next 257b block), and LNHOLD across a
@@ -176,13 +174,21 @@ Closed (run r17 unless named):
   earliest register), and the west ports meet the pin clocks
   (check-clocks, check-pin-ports).
 - Global route with no overflow and detailed routing with no violation,
-  the two ECO routes included; no DRT-1231 stop in r17's two ECO routes.
+  the two ECO routes included; no DRT-1231 stop in the ECO routes of r17
+  or r18.
 - Hand-off views (`make views`): GDS, abstract, Liberty models of m32 and
   m16 at SS and FF (each corner in a session of its own), netlist, SPEF
   and SDCs, read back in a fresh session.
 - Own checks on the final database and netlist: 10 of 10 pass, and each
   fails on its planted fault.
-- CI runs its two chains side by side in about 18 minutes.
+- CI runs its two chains side by side in 18 to 25 minutes.
+- Release 1.0: commit fbbe2a9, tagged `v1.0`. `make signoff` on it read
+  SIGNOFF PASS with every own check and the views passing (r18b, on the
+  database r18 built from an empty build folder), and `signoff run
+  --release` read SIGNOFF PASS on the same database. The release notes
+  are in [doc/release.rst](doc/release.rst), the worst path of each mode
+  in runs/r18_worst_paths.txt (written by `scripts/worst_paths.py` from
+  the sign-off run's reports).
 
 Open:
 
@@ -190,28 +196,33 @@ Open:
   mean arrival, where the requirements time them to the pin clocks with
   the client bank's 350 ps tree. check-pin-ports stands in and passes
   (`pin_ports` in `signoff/pending`).
-- Release 1.0 (a `make signoff` in one piece on the release commit,
-  `signoff run --release`, release notes and the tag) is not done. r18
-  built the release database and passed every own check, but its sign-off
-  run failed on the time-outs of the m32 timing sessions (see Status).
+- The share of the 2.5% static drop between block and top is not set
+  (the block alone takes up to 2.43%), and the views have not been read
+  into a top-level run; both wait on chip integration (integration notes,
+  Open items).
 
 Known weaknesses (not in `signoff/pending`):
 
-- `make signoff` has not yet run in one piece: r17 was continued after
-  the closing rounds were added (see runs/r17_closure.rst). DRT-1231 in
-  an ECO route stopped r14 and r15 and did not come up in r17; its cause
-  is not found, and on it the ECO stage passes the routed database on.
+- `make signoff` has not run from an empty build folder to its verdict
+  in one uninterrupted command. r17 was continued after the closing
+  rounds were added (see runs/r17_closure.rst); r18 was resumed once at
+  the ECO stage from its stamps, and its sign-off step ran again, as
+  r18b, after `patience = 3` was set. DRT-1231 in an ECO route stopped
+  r14 and r15 and did not come up in r17 or r18; its cause is not found,
+  and on it the ECO stage passes the routed database on.
 - On the machine of run r18 the stages run about twice as slowly as in
   r17 (global route and repair 98 minutes against 51, detailed routing
   123 against 48), so a whole `make signoff` there takes about eleven
   hours and has to be resumed from its stamps in a second session. Long
   parts of the global-route steps ran on one core, so more threads would
   not help much there; this was not measured.
-- The sign-off command's m32 timing sessions take about an hour on that
-  machine, against 8 to 16 minutes for m16 and shift; the time goes into
-  the per-register clock table after the setup and hold reports. The
-  cause of the difference between the modes is not found. With
-  `patience = 3` the time-out is three hours.
+- The sign-off command's m32 timing sessions take 50 to 60 minutes on
+  that machine (r18b), against 8 to 16 minutes for m16 and shift; the
+  time goes into the per-register clock table after the setup and hold
+  reports. With `patience = 3` the time-out is three hours. The cause of
+  the difference between the modes is not found; the m32 Fire false
+  paths were tried as a cause in two own OpenROAD sessions and ruled out
+  (runs/r18_release.rst).
 - The ECO stage's later rounds time the clock round's new nets without
   wires; the closing rounds mend what that leaves (r17: 21 hold buffers),
   at the cost of a second ECO route of about 40 minutes.
