@@ -190,6 +190,14 @@ included.
   (``check-pin-ports``).
 * ``clk_odu`` has only the 350 ps ceiling, because the east ports are
   budgeted against our arrival.
+* From release 1.1 the per-port stores sit behind 62 store gates
+  (specification, Store gates), which the flow copies into leaf gates of
+  about 30 flops each. Each gate's enable is its store's load condition.
+  Its test enable is ``scan_en`` AND ``scan_mode``, from an AND of its own,
+  so every flop is clocked in shift, and in capture a store that is not
+  loaded keeps its value. The gated registers lie in the same 300 to
+  350 ps window as the rest, and the chip holds ``scan_en`` and
+  ``scan_mode`` low in operation as before.
 
 Port budgets
 ------------
@@ -355,7 +363,9 @@ command's crossing check, by scheme.
      - shift
      - The scan flops take their scan input. ``u_scan_se`` is the gate that
        forms the SE of all scan flops from ``scan_en`` and ``scan_mode``, and its
-       ``scan_mode`` input is held for the reason above.
+       ``scan_mode`` input is held for the reason above. The store gates'
+       own AND is not held at its ``scan_mode`` input, for the same
+       reason, so their test enable follows the tester's ``scan_mode``.
      - Mode definition
    * - ``set_false_path`` from ``clk_fc32`` to the registers behind the Fire
        clock gate, and from those registers to ``clk_fc32``

@@ -85,6 +85,67 @@ last port is disabled (so the port can be flushed), while a mode change or
 restart runs, while a count copy is pending, while the core reset is
 asserted and while ``scan_mode`` is high.
 
+Store gates
+~~~~~~~~~~~
+
+From release 1.1 the per-port stores of the gearboxes and transcoders sit
+behind gates of their own. A store loads only in its port's slots, so each
+gate takes the store's load condition as its enable, and the store keeps
+its value between loads without a hold mux. The enables are decoded from
+registers in one or two levels of logic. The flow copies each gate into
+leaf gates of about 30 flops, as it does the Fire gate.
+
+The test enable of every store gate is ``scan_en`` AND ``scan_mode``, from
+an AND of its own. In shift every flop behind the gates is clocked. In
+capture a gate follows its load condition, and a store that is not loaded
+keeps its value, which is what the hold mux of release 1.0 gave. The
+functional SDCs hold ``scan_en`` and ``scan_mode`` low, so the test enable
+is 0 there. The shift SDC holds ``scan_en`` high and leaves ``scan_mode``
+free at this AND, because OpenSTA passes no clock through a gate whose
+test enable is held at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - store
+     - gates
+     - flops a gate
+     - enable
+   * - ``ig_gear``
+     - port buffer (``rest``, ``shift``, ``step``) of port p
+     - 4
+     - 535
+     - superblock of port p accepted, or a word of port p written
+   * - ``ig_xcode``
+     - slot j of port p (block, control flag, rank)
+     - 28
+     - 68
+     - slot j of port p loaded
+   * - ``eg_ungear``
+     - 128-bit chunk c of port p's holding register (chunk 3 with the
+       flag, 129 bits)
+     - 16
+     - 128, 129
+     - word c or word c+1 of port p written
+   * - ``eg_ungear``
+     - carry of port p
+     - 4
+     - 127
+     - word 4 of an aligned superblock of port p sorted
+   * - ``eg_xcode``
+     - held superblock of port p
+     - 4
+     - 513
+     - superblock of port p taken
+   * - ``eg_xcode``
+     - unit block j of M32 port p
+     - 6
+     - 66
+     - block j of port p's 257b unit written
+
+The 62 gates hold 9,052 flops.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 

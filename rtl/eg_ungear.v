@@ -2,6 +2,7 @@
 module eg_ungear (
     input  wire         clk,
     input  wire         rst,
+    input  wire         test_en,        // clock gate test enable
     input  wire [3:0]   port_en,
     input  wire [23:0]  egf_level,
     output wire         egf_ren,
@@ -123,6 +124,7 @@ module eg_ungear (
 
     // The top k bits of each rotated word belong to the chunk below.
     wire [127:0] upper = ~({128{1'b1}} >> write_sb);
+    wire [512:0] spread = {turned[0], {4{turned}}};
 
     // PER PORT
     genvar p;
@@ -180,10 +182,18 @@ module eg_ungear (
                 end
             end
 
-            always @(posedge clk) begin
-                if (sorting && !mark_in && sort_align && (sort_word == 3'd4)) begin
-                    carry[127*p +: 127] <= egf_rdata[127:1];
-                end
+            // The carry is clocked only in the cycles that load it.
+            wire carry_gclk;
+
+            xcdr_cg u_carry_cg (
+                .clk        (clk),
+                .en         (sorting && !mark_in && sort_align && (sort_word == 3'd4)),
+                .test_en    (test_en),
+                .gclk       (carry_gclk)
+            );
+
+            always @(posedge carry_gclk) begin
+                carry[127*p +: 127] <= egf_rdata[127:1];
             end
 
             // next request
@@ -198,22 +208,34 @@ module eg_ungear (
             // holding register
             wire [512:0] fill;
 
+            // Chunk c takes its low bits from word c and its high bits from word c+1, so it
+            // is clocked only in the cycles that write one of those two words. Bit 512, the
+            // flag, is written with word 4 and rides on the gate of chunk 3.
             genvar c;
             for (c = 0; c < 4; c = c + 1) begin : g_chunk
                 localparam [2:0] LOW_WORD  = c;
                 localparam [2:0] HIGH_WORD = c + 1;
+                localparam       WIDTH     = c == 3 ? 129 : 128;
 
                 wire low  = writing && (write_word == LOW_WORD);
                 wire high = writing && (write_word == HIGH_WORD);
+                wire gclk;
 
                 assign fill[128*c +: 128] = ({128{low}} & ~upper) | ({128{high}} & upper);
+
+                xcdr_cg u_cg (
+                    .clk        (clk),
+                    .en         (low || high),
+                    .test_en    (test_en),
+                    .gclk       (gclk)
+                );
+
+                always @(posedge gclk) begin
+                    hold[513*p+128*c +: WIDTH] <= (hold[513*p+128*c +: WIDTH] & ~fill[128*c +: WIDTH]) |
+                                                  (spread[128*c +: WIDTH] & fill[128*c +: WIDTH]);
+                end
             end
             assign fill[512] = writing && (write_word == 3'd4);
-
-            always @(posedge clk) begin
-                hold[513*p +: 513] <= (hold[513*p +: 513] & ~fill) |
-                                      ({turned[0], {4{turned}}} & fill);
-            end
         end
     endgenerate
 

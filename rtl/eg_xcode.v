@@ -2,6 +2,7 @@
 module eg_xcode (
     input  wire         clk,
     input  wire         rst,
+    input  wire         test_en,        // clock gate test enable
     input  wire         line_rst,
     input  wire         mode_m32,
     input  wire [3:0]   port_en,
@@ -214,10 +215,18 @@ module eg_xcode (
                 ev_underrun[p] <= due && !egs_ready[p] && started[p];
             end
 
-            always @(posedge clk) begin
-                if (egs_take && port2 == p) begin
-                    held[513*p +: 513] <= egs_data;
-                end
+            // The port's superblock is clocked only in the cycles that take a new one.
+            wire held_gclk;
+
+            xcdr_cg u_held_cg (
+                .clk        (clk),
+                .en         (egs_take && port2 == p),
+                .test_en    (test_en),
+                .gclk       (held_gclk)
+            );
+
+            always @(posedge held_gclk) begin
+                held[513*p +: 513] <= egs_data;
             end
         end
 
@@ -287,10 +296,18 @@ module eg_xcode (
             wire here = mode_m32 && valid3 && port3 == p;
 
             for (j = 0; j < 3; j = j + 1) begin : g_block
-                always @(posedge clk) begin
-                    if (here && part3 == j) begin
-                        unit[198*p+66*j +: 66] <= block3;
-                    end
+                // The unit's block is clocked only in the cycles that load it.
+                wire gclk;
+
+                xcdr_cg u_cg (
+                    .clk        (clk),
+                    .en         (here && part3 == j),
+                    .test_en    (test_en),
+                    .gclk       (gclk)
+                );
+
+                always @(posedge gclk) begin
+                    unit[198*p+66*j +: 66] <= block3;
                 end
             end
 

@@ -2,6 +2,7 @@
 module ig_gear (
     input  wire         clk,
     input  wire         rst,
+    input  wire         test_en,        // clock gate test enable
     input  wire [3:0]   port_en,
     input  wire         sb_valid,
     input  wire [1:0]   sb_port,
@@ -116,12 +117,22 @@ module ig_gear (
                 end
             end
 
-            always @(posedge clk) begin
+            // The port's buffer is clocked only in the cycles that load or move it.
+            wire gclk;
+
+            xcdr_cg u_cg (
+                .clk        (clk),
+                .en         (load || move),
+                .test_en    (test_en),
+                .gclk       (gclk)
+            );
+
+            always @(posedge gclk) begin
                 if (load) begin
                     rest[528*p +: 528] <= placed;
                     shift[4*p +: 4]    <= count_now;
                     step[3*p +: 3]     <= 3'd0;
-                end else if (move) begin
+                end else begin
                     rest[528*p +: 528] <= {128'd0, rest[528*p+128 +: 400]};
                     step[3*p +: 3]     <= step[3*p +: 3] + 3'd1;
                 end

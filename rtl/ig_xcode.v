@@ -2,6 +2,7 @@
 module ig_xcode (
     input  wire         clk,
     input  wire         rst,
+    input  wire         test_en,        // clock gate test enable
     input  wire         mode_m32,
     input  wire [3:0]   port_en,
     input  wire         ds_valid,
@@ -153,12 +154,20 @@ module ig_xcode (
             for (j = 0; j < 7; j = j + 1) begin : g_slot
                 wire load = mode_m32 ? here && second == (j >= 4) : here && index == j;
 
-                always @(posedge clk) begin
-                    if (load) begin
-                        store[448*p+64*j +: 64]   <= lane_code[64*(j%4) +: 64];
-                        store_ctrl[7*p+j]         <= lane_ctrl[j%4];
-                        store_rank[21*p+3*j +: 3] <= mode_m32 ? rank32[3*(j%4) +: 3] : rank16;
-                    end
+                // The slot is clocked only in the cycles that load it.
+                wire gclk;
+
+                xcdr_cg u_cg (
+                    .clk        (clk),
+                    .en         (load),
+                    .test_en    (test_en),
+                    .gclk       (gclk)
+                );
+
+                always @(posedge gclk) begin
+                    store[448*p+64*j +: 64]   <= lane_code[64*(j%4) +: 64];
+                    store_ctrl[7*p+j]         <= lane_ctrl[j%4];
+                    store_rank[21*p+3*j +: 3] <= mode_m32 ? rank32[3*(j%4) +: 3] : rank16;
                 end
             end
         end

@@ -68,6 +68,11 @@ module xcdr #(
         .gclk       (clk_fire)
     );
 
+    // The store gates of the per-port units take the scan enable as their test enable, so
+    // that every flop behind them shifts. In capture they follow their load conditions, and a
+    // store that is not loaded keeps its value, as the hold mux of release 1.0 kept it.
+    wire gate_te = scan_en & scan_mode;
+
     xcdr_dft_ckmux u_odu_dft (
         .clk_func   (clk_odu),
         .clk_test   (scan_clk),
@@ -200,6 +205,7 @@ module xcdr #(
     ig_xcode u_ig_xcode (
         .clk        (clk_core),
         .rst        (core_rst),
+        .test_en    (gate_te),
         .mode_m32   (mode_m32),
         .port_en    (port_en),
         .ds_valid   (ds_valid),
@@ -224,6 +230,7 @@ module xcdr #(
     ig_gear u_ig_gear (
         .clk        (clk_core),
         .rst        (core_line_rst),
+        .test_en    (gate_te),
         .port_en    (port_en),
         .sb_valid   (sb_valid),
         .sb_port    (sb_port),
@@ -435,6 +442,7 @@ module xcdr #(
     eg_ungear u_eg_ungear (
         .clk        (clk_core),
         .rst        (core_line_rst),
+        .test_en    (gate_te),
         .port_en    (port_en),
         .egf_level  (egf_level),
         .egf_ren    (egf_ren),
@@ -456,6 +464,7 @@ module xcdr #(
     eg_xcode u_eg_xcode (
         .clk        (clk_core),
         .rst        (core_rst),
+        .test_en    (gate_te),
         .line_rst   (core_line_rst),
         .mode_m32   (mode_m32),
         .port_en    (port_en),
