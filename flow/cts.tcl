@@ -58,6 +58,32 @@ if {$step eq "tree"} {
     # The copies share the test enable of the first gate, so that net gets a tree of its own.
     set fire_se [[[block] findInst u_fire_cg.u_icg] findITerm SE]
     puts "Fire test enable buffers by level: [buffer_tree [[$fire_se getNet] getName] $fire_se_levels fire_se]"
+
+    # The store gates of the per-port units are copied into leaf gates the same way.
+    set store_gates {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[string match ICG* [[$inst getMaster] getName]]
+            && ![string match u_root_cg.* $name] && ![string match u_fire_cg.* $name]} {
+            lappend store_gates $name
+        }
+    }
+    set store_copies 0
+    foreach name $store_gates {
+        incr store_copies [clone_gate $name 30 ICGx2_ASAP7_75t_SL]
+    }
+    puts "store gates: [llength $store_gates], leaf gates: $store_copies"
+
+    # Their test enable, the scan enable from its own AND, gets a tree of its own too.
+    set store_se_nets {}
+    foreach name $store_gates {
+        lappend store_se_nets [[[[block] findInst $name] findITerm SE] getNet]
+    }
+    set index 0
+    foreach net [lsort -unique $store_se_nets] {
+        puts "store test enable buffers by level: [buffer_tree [$net getName] $fire_se_levels store_se$index]"
+        incr index
+    }
     detailed_placement
     foreach inst [[block] getInsts] {
         foreach pattern $fixed_cells {

@@ -33,13 +33,11 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + [cell_area $inst]}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_util}]
-set core_height [expr {max(1, round(sqrt($core_area / $aspect) / $core_step_y)) * $core_step_y}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

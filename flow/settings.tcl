@@ -63,6 +63,10 @@ set site_width 0.054
 # Core height in multiples of 4.32 um keeps both core edges on the M4 track grid,
 # so the pins of a macro flush with the north edge land on tracks.
 set core_step_y 4.32
+# Release 1.0's core, sized from its first synthesis at 54% utilization and 1.4:1. Later
+# releases keep it, so that the block stays a drop-in for 1.0 in the mapper.
+set core_width 199.584
+set core_height 142.56
 set macro_height 33.6
 set macro_halo {3.0 2.16}
 

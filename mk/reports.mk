@@ -94,18 +94,21 @@ check-utilization:
 		$(SINGLE_RUN) scripts/check_utilization.tcl > $(CHECKS)/utilization/check.log 2>&1; \
 	$(call report_verdict,$(CHECKS)/utilization)
 
-# A floorplan without two of the register files, as if sized from a netlist that lacked them.
-define macro_removal
-odb::dbInst_destroy [[ord::get_db_block] findInst u_cwb0]
-odb::dbInst_destroy [[ord::get_db_block] findInst u_cwb1]
+# A floorplan two rows shorter, as if the core were sized again from a smaller netlist.
+define core_shrink
+set block [ord::get_db_block]
+set core [$$block getCoreArea]
+set box [odb::Rect]
+$$box init [$$core xMin] [$$core yMin] [$$core xMax] [expr {[$$core yMax] - 8640}]
+$$block setCoreArea $$box
 endef
-export macro_removal
+export core_shrink
 
 check-utilization-bad:
-	@$(call planted_fault,$(CHECKS)/utilization_bad,macro_removal,$(UTIL_FLOORPLAN_ODB))
+	@$(call planted_fault,$(CHECKS)/utilization_bad,core_shrink,$(UTIL_FLOORPLAN_ODB))
 	$(call expect_fail,utilization_bad,UTIL_ODB=$(UTIL_ODB) UTIL_FLOORPLAN_ODB=$(CHECKS)/utilization_bad/$(DESIGN).odb \
 		UTIL_OUT=$(CHECKS)/utilization_bad $(SINGLE_RUN) scripts/check_utilization.tcl \
-		> $(CHECKS)/utilization_bad/check.log 2>&1,floorplan utilization)
+		> $(CHECKS)/utilization_bad/check.log 2>&1,floorplan core)
 
 # STANDBY POWER
 # The netlist simulation leaves m32.vcd, standby.vcd and scope.txt in ACTIVITY.

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/lib/odb.tcl
+lassign [list $core_width $core_height] outline_core_width outline_core_height
 
 set placed_path [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/place/$design.odb"}]
 set floorplan_path [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$build_dir/floorplan/$design.odb"}]
@@ -38,9 +39,13 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {$area / ([um [$floorplan_core dx]] * [um [$floorplan_core dy]])}]
-result utilization [near $utilization $core_util 0.02] [format "%.3f at floorplan, target %.2f" $utilization $core_util]
+result utilization [expr {$utilization <= $core_util + 0.02}] \
+    [format "%.3f at floorplan in the release 1.0 outline, sized at %.2f" $utilization $core_util]
 
-# ASPECT
+# OUTLINE AND ASPECT
+# The core is release 1.0's, so that the block stays a drop-in for it.
+result outline [expr {[near $core_width $outline_core_width 0.001] && [near $core_height $outline_core_height 0.001]}] \
+    [format "core %.3f x %.3f um, release 1.0 %.3f x %.3f um" $core_width $core_height $outline_core_width $outline_core_height]
 set ratio [expr {$core_width / $core_height}]
 result aspect [near $ratio $aspect 0.03] [format "core %.2f x %.2f um, %.3f" $core_width $core_height $ratio]
 

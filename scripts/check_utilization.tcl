@@ -34,6 +34,7 @@ proc utilization {label path} {
     }
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * [$core dy] / $scale / $scale}]
+    set ::core_size($label) [list [expr {[$core dx] / $scale}] [expr {[$core dy] / $scale}]]
     set value [expr {($cells + $macros) / $core_area}]
     lappend lines "FIGURE ${label}_database $path"
     lappend lines [format "FIGURE %s_core_um %.2fx%.2f" $label [expr {[$core dx] / $scale}] [expr {[$core dy] / $scale}]]
@@ -47,16 +48,27 @@ proc utilization {label path} {
     return $value
 }
 
+# The core is release 1.0's, which its first synthesis filled to the target. A later
+# netlist must fit that outline at the target or below: the store gates of release 1.1
+# removed hold muxes, and the outline stays for the drop-in.
 proc judge {} {
-    global floorplan_path final_path core_util tolerance lines
+    global floorplan_path final_path core_util core_width core_height tolerance lines
     lappend lines "FIGURE floorplan_target $core_util"
     lappend lines "FIGURE floorplan_tolerance $tolerance"
+    lappend lines [format "FIGURE outline_core_um %.3fx%.3f" $core_width $core_height]
     set failures {}
     if {[catch {utilization floorplan $floorplan_path} planned]} {
         lappend failures $planned
-    } elseif {abs($planned - $core_util) > $tolerance + 1e-9} {
-        lappend failures [format "floorplan utilization %.1f%%, target %.0f%% within %.0f point" \
-            [expr {100 * $planned}] [expr {100 * $core_util}] [expr {100 * $tolerance}]]
+    } else {
+        lassign $::core_size(floorplan) width height
+        if {abs($width - $core_width) > 0.001 || abs($height - $core_height) > 0.001} {
+            lappend failures [format "floorplan core %.3f x %.3f um, outline %.3f x %.3f um" \
+                $width $height $core_width $core_height]
+        }
+        if {$planned > $core_util + $tolerance + 1e-9} {
+            lappend failures [format "floorplan utilization %.1f%%, over the target %.0f%% and %.0f point" \
+                [expr {100 * $planned}] [expr {100 * $core_util}] [expr {100 * $tolerance}]]
+        }
     }
     if {[catch {utilization final $final_path} final]} {
         lappend failures $final

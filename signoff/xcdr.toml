@@ -96,3 +96,10 @@ reason = "Count holding register, still from its copy until the next request."
 # M32 full load draws more than M16, so the drop is judged in m32, fed at the block's M9 pins.
 [power]
 mode = "m32"
+
+# GOALS
+# Release 1.1 gates the per-port stores to bring the M32 workload under 75 mW at TT, 13%
+# under release 1.0's 86.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 75.0
