@@ -10,8 +10,9 @@ carry the block's power mesh.
 Figures below come from release 1.0 (TRAP_PAR 40), unless another run is
 named: run r18 built its final database on commit 49d6327, and run r18b,
 ``make signoff`` on the release commit fbbe2a9, read SIGNOFF PASS on it.
-Every figure quoted here equals that of the earlier run r17 (see the
-release notes, Release 1.0).
+Runs r17 and r19 gave the same figures; a rebuild on another machine
+moved m32 and m16 setup and m32 hold by a few picoseconds (release notes,
+Repeatability).
 
 Views
 -----

@@ -72,7 +72,10 @@ Delivered
 Figures
 -------
 
-From run r18b on r18's final database; each equals run r17's.
+From run r18b on r18's final database. Runs r17, r18 and r19, each on a
+machine of its own with ``THREADS=8 DRT_THREADS=14``, built the same
+database to the tenth of a picosecond at every stage that r19 reached
+(see Repeatability below).
 
 * Setup at SS: m32 +23.5 ps, m16 +18.7 ps, shift +340.1 ps. Hold at FF:
   m32 +11.7 ps, m16 +9.3 ps, shift +6.0 ps (sign-off slack, 63 of 63
@@ -98,6 +101,43 @@ From run r18b on r18's final database; each equals run r17's.
 * Views read back: the abstract has 444 signal pins (west M6 138, east M6
   275, north M5 31) and VDD and VSS on M9; the m32 models have 638 arc
   sets and the m16 models 639.
+
+Repeatability
+-------------
+
+A clean ``make signoff`` of the 1.0 build inputs on a further machine of
+the same kind read SIGNOFF PASS (28 checks, lock among them, own checks
+20 of 20). Power, cells and area came out equal to r18b's, and so did
+shift setup (+340.1 ps), m16 hold (+9.3 ps) and shift hold (+6.0 ps).
+Three figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r17, r18b
+     - other build
+   * - m32 setup at SS
+     - +23.5 ps
+     - +22.2 ps
+   * - m16 setup at SS
+     - +18.7 ps
+     - +13.1 ps
+   * - m32 hold at FF
+     - +11.7 ps
+     - +12.2 ps
+
+The builds part before the ECO stage's m16 round, which touched 7 nets
+there and 47 in r17, r18 and r19. In r19 every figure up to that round
+equals r18's: the tree stage, the three global-route repairs, the routed
+timing (+23.4 / -1.3 / +340.1 ps setup, +11.8 / +8.8 / +5.3 ps hold), the
+29,176 markers after the router's first pass and the clock round's five
+nets. The router's first pass gave the same 29,176 markers at 4 threads as
+at 14 (r19), so the router's thread count is not the cause there. We have
+no logs of the other build, so what differed is not found. Sign-off
+margins of release 1.0 should therefore be read as repeating on one
+machine and within a few picoseconds across machines, with m16 setup
++13.1 ps the lowest seen.
 
 Open items
 ----------

@@ -240,3 +240,23 @@ Area is the instance count and the utilization of the core.
      - 0 (signoff routing and drc)
      - 96,215 standard cells
      - release 1.0: 27 sign-off checks pass, own checks 20 of 20 and the views pass, every figure equal to r17's; m32 timing sessions took 50 to 60 minutes each against the 180-minute time-out
+   * - r19
+     - empty build folder, make finish THREADS=8 DRT_THREADS=14 on a clean clone of v1.0 (fbbe2a9), third machine
+     - ECO stage and the closing rounds to their route (stopped there; see runs/r19_rebuild.rst)
+     - routed +23.4 / -1.3 / +340.1
+     - routed 0 / -1.3 / 0
+     - routed +11.8 / +8.8 / +5.3; ECO stage +11.7 / +8.4 / -7.2
+     - 0
+     - 0 (router)
+     - 89,142 cells after synthesis
+     - every figure equal to r18's up to the closing rounds; the router's first pass gives 29,176 markers at 4 and at 14 threads; sign-off power on the ECO-stage database 86.488 mW, the 1.0 power table of runs/r19_power_table.rst
+   * - r20
+     - empty build folder, make finish on the working tree of 0ad9d3b (store gates, 1.0 outline), beside r19
+     - ECO stage (stopped at the end of the session)
+     - routed +3.4 / -9.0 / +341.4
+     - routed 0 / -71.8 / 0
+     - routed +8.4 / +5.1 / +1.1
+     - 0
+     - 0 (router, seventh pass)
+     - 75,628 cells after synthesis, 49.4% at floorplan
+     - sign-off power on the routed database 64.71 mW against 86.49 for release 1.0, under the 75.0 mW goal; LEF abstract identical to 1.0's; detailed route 103 minutes against r19's 33

@@ -14,30 +14,63 @@ macros and three timing modes (m32, m16, shift).
 
 ## Status
 
+Release 1.1 is under way: the per-port stores of the gearboxes and
+transcoders sit behind clock gates of their own (specification, Store
+gates), to bring the M32 workload under 75.0 mW at TT from release 1.0's
+86.5 mW, with function, outline, pins and every 1.0 target unchanged. It
+is not signed off and not tagged.
+
+Figures for release 1.1 so far come from run r20 ([runs/r20_power.rst](runs/r20_power.rst)),
+a build of commit 502fa0d's RTL with the flow of commit 0ad9d3b, which
+reached the routed database and the ECO stage:
+
+| release 1.1 target | limit | measured | run |
+|---|---|---|---|
+| power on the M32 workload at TT (`[[goal]]` on `power_mw`) | at most 75.0 mW | 64.71 mW on the routed database (clock 11.4, sequential 11.3, combinational 12.3, register files 29.7); release 1.0 86.49 mW on r19's ECO-stage database | r20, r19 (`signoff run --only power`) |
+| drop-in for 1.0 | same die, pins, macros, power pins | LEF abstract identical to 1.0's (empty diff); core 199.584 x 142.56 um from the 1.0 outline | r20, r19 |
+| function | testbench, coverage, mutants | bench 17 of 17, lines 99.6%, branches 98.9%, mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` on 502fa0d |
+| cells | estimate about 50,000 | 75,628 after synthesis (release 1.0 89,142) | r20 |
+| floorplan utilization | outline sized at 54% | 49.4% in the 1.0 outline (1.0: 53.5%) | r20 |
+| setup and hold, all modes | 0 ps | routed: setup +3.4 / -9.0 / +341.4 ps, hold +8.4 / +5.1 / +1.1 ps; the ECO rounds that mend these did not finish | r20 (route stage reports) |
+
+Release 1.1 is open: the ECO and closing rounds, the finish stage, the
+sign-off step, the `--release` run and the tag `v1.1` have not run, and
+the run time of a clean `make signoff` is not under five hours (r20's
+detailed route took 103 minutes against 33 for release 1.0 on the same
+machine; two ways to spare the second ECO route were tried and are not
+in the flow, see runs/r20_power.rst, Run time).
+
 Release 1.0 is commit fbbe2a9, tagged `v1.0` (release notes in
-[doc/release.rst](doc/release.rst)). Its run, r18b, reads **SIGNOFF
-PASS**: `make signoff THREADS=8 DRT_THREADS=14` on a clean clone of
-fbbe2a9, with the final database that run r18 built in that clone from an
-empty build folder on commit 49d6327, whose build inputs fbbe2a9 leaves
-unchanged, so no stage was rebuilt. `signoff run signoff/xcdr.toml
---record` passed 27 checks, with lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable (lock because the clone lies outside the
-project's home; `--only lock` on a checkout of 49d6327 under it passed).
-All 10 own checks pass, each failing on its planted fault, and the views
-build and read back. `signoff run signoff/xcdr.toml --release` on the
-same database read **SIGNOFF PASS** as well: 28 checks passed, with the record check
-finding all 15 figures equal to `runs/signoff.csv` (see
-[runs/r18_release.rst](runs/r18_release.rst)).
+[doc/release.rst](doc/release.rst)). It is rebuilt from its tag with
 
-r18 itself built the database with `make signoff` in one command line,
-resumed once at the ECO stage from its content stamps with nothing
-changed; its first sign-off step failed on the 60-minute time-out of the
-m32 timing sessions, and the sign-off configuration then set
-`patience = 3` (commit fbbe2a9). Every r18 figure equals that of run r17
-(commit 15c38d2's build inputs), to the layout picture byte for byte.
+```
+git checkout v1.0
+make signoff THREADS=8 DRT_THREADS=14
+```
 
-The figures in the table come from r18b, the sign-off step of release
-1.0, on the database that r18 built; r17 gave the same in every row.
+and its records stay in runs/ (r17, r18 and the release in
+[runs/r18_release.rst](runs/r18_release.rst)). Its run, r18b, reads
+**SIGNOFF PASS**: `make signoff THREADS=8 DRT_THREADS=14` on a clean
+clone of fbbe2a9, with the final database that run r18 built in that
+clone from an empty build folder on commit 49d6327, whose build inputs
+fbbe2a9 leaves unchanged. `signoff run signoff/xcdr.toml --record` passed
+27 checks, all 10 own checks pass, each failing on its planted fault, and
+the views build and read back. `signoff run signoff/xcdr.toml --release`
+on the same database read **SIGNOFF PASS** as well (28 checks).
+
+Runs r17, r18 and r19, on three machines with the same command, built the
+same database to the tenth of a picosecond at every stage that r19
+reached ([runs/r19_rebuild.rst](runs/r19_rebuild.rst)). A clean `make
+signoff` of the same inputs on a fourth machine also read SIGNOFF PASS,
+with power, cells, area, shift setup and m16 and shift hold equal, but
+m32 setup +22.2 ps (r18b +23.5), m16 setup +13.1 ps (+18.7) and m32 hold
++12.2 ps (+11.7). That build had parted before the ECO stage's m16 round
+(7 nets touched against 47); without its logs the cause is not found
+(release notes, Repeatability). Release 1.0's margins therefore repeat on
+one machine and lie within a few picoseconds across machines.
+
+The figures in the table are release 1.0's, from r18b, the sign-off step
+on the database that r18 built.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -73,8 +106,10 @@ the release in [runs/r18_release.rst](runs/r18_release.rst).
 The RTL is frozen at commit 1fc0bdf apart from TRAP_PAR, whose default
 went from 48 to 40 (commit d175651): the value nearest the cell estimate
 that meets both the 232-cycle bound and the testbench's line latency (36
-fails the latter, run r15a). A later change to `rtl/` needs a reason from
-a report, a review or a failing test, written in its commit.
+fails the latter, run r15a), and apart from the store gates of release
+1.1 (commit 502fa0d), whose reason is the power goal. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, written
+in its commit.
 
 ## Tools
 
@@ -192,6 +227,14 @@ unless named):
 
 Open:
 
+- Release 1.1 (see Status): the power goal is met on r20's routed
+  database, but the ECO and closing rounds, the finish stage, both
+  sign-off runs, the tag and the release notes are still to come, from
+  one `make signoff` on a clean checkout.
+- Run time: a clean `make signoff` is to take under five hours. Release
+  1.0 took 7 h 55 min on another machine of this kind. Neither of the two
+  ways tried to spare the second ECO route is in the flow, and r20's
+  detailed route took three times r19's (runs/r20_power.rst, Run time).
 - The locked `cl_*` port entries time the west ports from the block's own
   mean arrival, where the requirements time them to the pin clocks with
   the client bank's 350 ps tree. check-pin-ports stands in and passes
@@ -226,7 +269,19 @@ Known weaknesses (not in `signoff/pending`):
 - The ECO stage's later rounds time the clock round's new nets without
   wires; the closing rounds mend what that leaves (r17: 21 hold buffers),
   at the cost of a second ECO route of about 40 minutes.
-- Shift hold has 6.0 ps of margin, m16 hold 9.3 ps, at FF.
+- Shift hold has 6.0 ps of margin, m16 hold 9.3 ps, at FF (release
+  1.0). Another build of the same inputs came out with m16 setup at
+  +13.1 ps, 5.6 ps under r18b's (release notes, Repeatability).
+- Release 1.1's starting utilization is 49.4%, because its netlist lost
+  the hold muxes while the outline stays release 1.0's. check-utilization
+  and the CI floorplan check hold the outline to 1.0's and the
+  utilization to at most the 54% target, in place of 54% within a point.
+- Two detailed routes at once need more than the machine's 48 GB: the
+  kernel stopped one of each pair in r19 and r20. Only one detailed route
+  may run at a time.
+- The hold muxes found by scripts/power_table.py are the cells within three
+  levels of a flop's D pin that read the flop's own output, which may
+  take in some data logic; that column is an estimate.
 - The cell count is 92% over the planned 50,000 (96,215 routed standard
   cells). TRAP_PAR moves it by 2% at most (run r14b), and the per-port
   superblock stores dominate.
@@ -253,6 +308,14 @@ Known weaknesses (not in `signoff/pending`):
     cycle with and without it.
   - `eg_xcode`'s `part3 == j` stuck at 1 for block 2 of the 257b coder:
     block 2 is written at part 2 of every unit and read at part 3, and no
-    write to that port's entry falls in between.
+    write to that port's entry falls in between. This was the release 1.0
+    draw. On the gated RTL of 502fa0d the control draw has a different
+    fifth survivor:
+  - `eg_ungear` resetting its write-stage valid flag to 1 instead of 0:
+    during reset the stage writes one garbage word into chunk 0 of port
+    0's holding register (the sort stage's port and word are 0 then), and
+    the ready flag stays reset. Every bit of the holding register is
+    written again before its superblock is complete, so nothing of it
+    leaves the block.
 - Figures that rest on the register files' typical-only model (their
   paths, their clock pins, power and IR drop) are estimates.
