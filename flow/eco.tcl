@@ -56,8 +56,33 @@ if {!$routed} {
 set ::clock_tree_built 1
 read_sdc [mode_sdc [expr {$eco_mode eq "clocks" ? "m32" : $eco_mode}]]
 set_propagated_clock [all_clocks]
+
+# Nets that an earlier round left to this one have no wires yet.
+set unrouted_nets {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted_nets [$net getName]
+    }
+}
+set unrouted [llength $unrouted_nets]
+
+# Those nets take the placement estimate; every other net keeps its SPEF values. The estimate
+# comes first, because reading the SPEF clears all parasitics, and it also makes the
+# placement estimate the source for the nets that this round's edits change. Before, such nets
+# counted as having no wire: in r17 the ECO stage's shift round read +5.8 ps of hold and the
+# routed result was -7.2 ps, which cost the closing rounds a second detailed route.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 foreach corner_name $eco_corners {
     read_spef -corner $corner_name $spef_in
+}
+foreach name $unrouted_nets {
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL"} {
+        error "net $name of the database not found for the estimate"
+    }
+    est::estimate_parasitic_net $sta_net
 }
 lassign [corner_slack slow max] setup
 set hold 0.0
@@ -66,15 +91,7 @@ if {$eco_mode ne "clocks"} {
 }
 puts [format "before the edits: setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# Nets that an earlier round left to this one have no wires yet.
-set unrouted 0
-foreach net [[block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-puts "nets without wires: $unrouted"
+puts "nets without wires: $unrouted (placement estimate)"
 
 # A round with nothing to mend passes the database on unchanged.
 set edits [expr {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""}]
