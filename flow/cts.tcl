@@ -99,6 +99,32 @@ if {$step eq "tree"} {
     attach_clocks [concat $macro_clocks $mux_clocks]
     report_cts -out_file $out/cts.rpt
 
+    # The builder gives the top two nets of every gated subtree its double-spacing rule, so the
+    # store gates' 288 leaf gates brought 578 such nets beside release 1.0's 172. With them, the
+    # detailed router's first pass on r20's database took 3 h 20 min of CPU (4 h 24 min in a
+    # repeat), against 1 h 36 min with the rules taken off and 1 h 49 min for release 1.0. The
+    # store gates' subtrees, about 30 registers each, route without the rule; the core, line
+    # and Fire trees keep it as in 1.0.
+    set cleared 0
+    set store_leaf_gates 0
+    foreach inst [[block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set copy [$inst getName]
+        foreach name $store_gates {
+            if {$copy eq $name || [string first ${name}_ $copy] == 0} {
+                incr cleared [clear_tree_rules [[$inst findITerm GCLK] getNet]]
+                incr store_leaf_gates
+                break
+            }
+        }
+    }
+    if {$store_leaf_gates != $store_copies} {
+        error "found $store_leaf_gates store leaf gates after the tree, $store_copies before it"
+    }
+    puts "store gate subtree nets without the non-default rule: $cleared, below $store_leaf_gates leaf gates"
+
     # Each register-file clock pin gets a buffer beside it, fed from the net above its leaf,
     # because two macro pins on one leaf gave its registers 73 ps of clock slew at TT (r13).
     foreach item $macro_clocks {

@@ -501,3 +501,27 @@ proc head_means {pins port heads} {
     }
     return $means
 }
+
+# Takes the non-default rule off a clock net and the nets of the buffers below it, and
+# returns how many nets had one.
+proc clear_tree_rules {net} {
+    set cleared 0
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr cleared [clear_tree_rules [$output getNet]]
+                }
+            }
+        }
+    }
+    return $cleared
+}
