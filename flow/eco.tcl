@@ -216,32 +216,77 @@ global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # DETAILED ROUTE
 # A detailed route costs about 40 minutes however small the change (r14), so only the last
-# round routes (ECO_ROUTE=1) and the others leave their nets to it. A later round times on
-# the routed stage's SPEF, in which the new nets have no wire and the split ones their old
-# wire.
+# round routes (ECO_ROUTE=1) and the others leave their nets to it. A later round times the
+# routed nets on the routed stage's SPEF and the new ones on the placement estimate (TIMING).
 set route_now [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 if {!$route_now} {
     write_db $db_out
     file copy -force $spef_in [file rootname $db_out].spef
     exit
 }
-# r14's shift round and r15's last round stopped in the router's second or third pass with
-# DRT-1231, each time on a pin of a cell that no round had changed. In r15 the route ran
-# again with the wires of 46,892 nets beside the changed cells destroyed, and stopped again
-# on another such pin after 40 minutes. On that error the stage now gives up its edits: the
-# last routed database (ECO_FALLBACK) passes on with its SPEF, and the log says so.
+# DRT-1231 ("pin does not have access point") stopped ECO routes in r14, r15 and a trial on
+# r20's database, each time in the router's second or third pass and on a pin of a cell that no
+# round had changed. The router raises it when a worker meets a pin through a wire of the earlier
+# route while none of the pin's access points, which this session computes again, lies inside
+# the worker. The wires of that pin's net are then destroyed, so that the router takes the net
+# again from its guide and the new access points, and the route runs again, up to
+# three times. Each attempt names its pins in the log. If the route still stops on
+# it, the stage gives up its edits: the last routed database (ECO_FALLBACK) passes on with its
+# SPEF, and the log says so.
+set eco_route_attempts 3
+proc access_point_pins {log} {
+    set pins {}
+    set file [open $log]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+
 if {$touched + $unrouted > 0} {
     set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : $threads}]
-    if {[catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]} {
-        if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_FALLBACK)]} {
+    set attempt 1
+    while {1} {
+        set route_log $out/detailed_route_$attempt.log
+        utl::teeFileBegin $route_log
+        set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            break
+        }
+        if {![string match *DRT-1231* $message]} {
             error $message
         }
-        set fallback $::env(ECO_FALLBACK)
-        puts "ECO abandoned on DRT-1231 ($message): $fallback passes on unchanged"
-        file copy -force $fallback $db_out
-        file copy -force [file rootname $fallback].spef [file rootname $db_out].spef
-        exit
+        set pins [access_point_pins $route_log]
+        puts "detailed route attempt $attempt stopped on DRT-1231 at: $pins"
+        if {$attempt >= $eco_route_attempts || $pins eq ""} {
+            if {![info exists ::env(ECO_FALLBACK)]} {
+                error $message
+            }
+            set fallback $::env(ECO_FALLBACK)
+            puts "ECO abandoned on DRT-1231 after $attempt attempts: $fallback passes on unchanged"
+            file copy -force $fallback $db_out
+            file copy -force [file rootname $fallback].spef [file rootname $db_out].spef
+            exit
+        }
+        foreach pin $pins {
+            set split [string last / $pin]
+            set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "instance of pin $pin not found"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "wires of net [$net getName] destroyed for pin $pin"
+        }
+        incr attempt
     }
+    puts "detailed route done in $attempt attempts"
     set_thread_count $threads
 }
 
