@@ -224,15 +224,17 @@ if {!$route_now} {
     file copy -force $spef_in [file rootname $db_out].spef
     exit
 }
-# DRT-1231 ("pin does not have access point") stopped ECO routes in r14, r15 and a trial on
-# r20's database, each time in the router's second or third pass and on a pin of a cell that no
-# round had changed. The router raises it when a worker meets a pin through a wire of the earlier
-# route while none of the pin's access points, which this session computes again, lies inside
-# the worker. The wires of that pin's net are then destroyed, so that the router takes the net
-# again from its guide and the new access points, and the route runs again, up to
-# three times. Each attempt names its pins in the log. If the route still stops on
-# it, the stage gives up its edits: the last routed database (ECO_FALLBACK) passes on with its
-# SPEF, and the log says so.
+# DRT-1231 ("pin does not have access point") stopped ECO routes in r14, r15 and trials on
+# r20's database, each time in the router's second or third pass and on a scan pin (SI or SE)
+# of a flop that no round had changed. The router raises it when a worker meets a pin through
+# a wire of the earlier route while none of the pin's access points, which this session
+# computes again, lies inside the worker. On r20's database, destroying the named pin's net
+# and routing again only moved the stop to another SE pin in the next attempt. So the second
+# attempt destroys the wires of every signal net and routes them all again from their guides
+# with this session's access points, as the route stage does; clock nets keep their wires, so
+# that the tree the clock round timed stays as it is. A third attempt destroys the nets of
+# the pins named then. If the route still stops on DRT-1231, the stage gives up its edits:
+# the last routed database (ECO_FALLBACK) passes on with its SPEF, and the log says so.
 set eco_route_attempts 3
 proc access_point_pins {log} {
     set pins {}
@@ -272,17 +274,28 @@ if {$touched + $unrouted > 0} {
             file copy -force [file rootname $fallback].spef [file rootname $db_out].spef
             exit
         }
-        foreach pin $pins {
-            set split [string last / $pin]
-            set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "instance of pin $pin not found"
+        if {$attempt == 1} {
+            set destroyed 0
+            foreach net [[block] getNets] {
+                if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr destroyed
+                }
             }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            puts "wires of all $destroyed signal nets destroyed; clock nets keep theirs"
+        } else {
+            foreach pin $pins {
+                set split [string last / $pin]
+                set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
+                if {$inst eq "NULL"} {
+                    error "instance of pin $pin not found"
+                }
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                puts "wires of net [$net getName] destroyed for pin $pin"
             }
-            puts "wires of net [$net getName] destroyed for pin $pin"
         }
         incr attempt
     }
