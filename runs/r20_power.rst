@@ -164,12 +164,21 @@ one route after the main one were tried:
 * Time the ECO rounds' unrouted nets on placement estimates under the
   extracted parasitics. ``read_spef`` after ``estimate_parasitics
   -placement`` gives back the extracted figures exactly (r19 routed
-  database: +23.41 ps setup and +11.77 ps hold in m32, both ways), so
-  only the nets missing from the SPEF keep an estimate. A hold repair in
-  that state, outside the ECO round's incremental global route, stopped on
-  RSZ-0074. It has not been tried inside a round.
+  database: +23.41 ps setup and +11.77 ps hold in m32, both ways). A
+  hold repair in that state, outside the ECO round's incremental global
+  route, stopped on RSZ-0074. It has not been tried inside a round.
 
-Neither is in the flow, and the run time of ``make signoff`` is open.
+  Correction (next session): the conclusion drawn here, that the nets
+  missing from the SPEF keep their estimate, is wrong. That probe had no
+  unrouted net, so it could not show it. On r20's ECO stage after its clock
+  round, ``report_net`` gives the six unrouted nets their placement wire
+  capacitance after ``estimate_parasitics -placement`` and none again
+  after ``read_spef``, which clears every net's parasitics. Commit c01a56b
+  estimates each unrouted net again after the SPEF is read
+  (``est::estimate_parasitic_net``); see runs/r21_router.rst.
+
+Neither was in the flow at the end of this run, and the run time of
+``make signoff`` was open.
 
 Routed result
 -------------

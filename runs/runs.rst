@@ -260,3 +260,23 @@ Area is the instance count and the utilization of the core.
      - 0 (router, seventh pass)
      - 75,628 cells after synthesis, 49.4% at floorplan
      - sign-off power on the routed database 64.71 mW against 86.49 for release 1.0, under the 75.0 mW goal; LEF abstract identical to 1.0's; detailed route 103 minutes against r19's 33
+   * - r21
+     - empty build folder, make signoff THREADS=8 DRT_THREADS=14 on a clean clone of c01a56b; router trials on r20's databases beside it
+     - route stage, second global route (stopped by hand)
+     - tree stage +11.2 (m32, after its last repair)
+     - 0
+     - tree stage +15.0 (m32)
+     - -
+     - -
+     - 75,628 cells after synthesis
+     - the store gates' subtrees carried 576 of 750 double-spacing nets, which made the router's first pass take 2.4 to 2.7 times release 1.0's; an ECO route on r20's database stopped on DRT-1231 at SE pins of unchanged flops, and a one-net retry only moved the stop (runs/r21_router.rst)
+   * - r22
+     - empty build folder, make signoff THREADS=8 DRT_THREADS=14 on a clean clone of a6cc346, continued from the ECO stage on f24407f
+     - closing rounds, m32 round (stopped by hand at the end of the session)
+     - routed +2.1 / -11.1 / +341.3
+     - routed 0 / -78.8 / 0
+     - routed +7.7 / +5.4 / +2.1
+     - 0
+     - 0 (router)
+     - 75,628 cells after synthesis
+     - main detailed route back to release 1.0's time (29.8 minutes in the router); the ECO route stopped on DRT-1231, its full second attempt ran past it but ended with 374 markers; closing shift and m16 rounds had nothing to mend, m32 read -13.8 ps (runs/r22_build.rst)

@@ -33,12 +33,33 @@ reached the routed database and the ECO stage:
 | floorplan utilization | outline sized at 54% | 49.4% in the 1.0 outline (1.0: 53.5%) | r20 |
 | setup and hold, all modes | 0 ps | routed: setup +3.4 / -9.0 / +341.4 ps, hold +8.4 / +5.1 / +1.1 ps; the ECO rounds that mend these did not finish | r20 (route stage reports) |
 
-Release 1.1 is open: the ECO and closing rounds, the finish stage, the
-sign-off step, the `--release` run and the tag `v1.1` have not run, and
-the run time of a clean `make signoff` is not under five hours (r20's
-detailed route took 103 minutes against 33 for release 1.0 on the same
-machine; two ways to spare the second ECO route were tried and are not
-in the flow, see runs/r20_power.rst, Run time).
+Release 1.1 is open. The ECO and closing rounds, the finish stage, the
+sign-off step, the `--release` run and the tag `v1.1` have not run on a
+1.1 database that a committed flow built from an empty folder. What the
+latest session changed and found ([runs/r21_router.rst](runs/r21_router.rst)):
+
+- r20's slow detailed route came from the tree builder's double-spacing
+  rule on the store gates' subtrees (750 ruled nets against release 1.0's
+  172). With the rule taken off them after the tree (commit aeca4b2), the
+  router's first pass took 1 h 48 min of CPU and 8.6 minutes in run r22,
+  against 1 h 49 min and 9.0 minutes for release 1.0 (r19) and 3 h 20 min
+  and 21.8 minutes for r20.
+- The ECO rounds now time the nets that earlier rounds left unrouted on
+  the placement estimate (commit c01a56b); before, `read_spef` had
+  cleared those estimates and the nets counted as wireless.
+- An ECO route on r20's database stopped on DRT-1231 at an SE pin of an
+  unchanged flop; a retry with that net taken again stopped on another SE
+  pin. The ECO route now routes every signal net again from its guide
+  when its first attempt stops on DRT-1231 (commit f24407f).
+- Run r22 ([runs/r22_build.rst](runs/r22_build.rst)), `make signoff` on a
+  clean clone of a6cc346 continued from the ECO stage on f24407f, reached
+  the routed database (setup +2.1 / -11.1 / +341.3 ps, hold +7.7 / +5.4 /
+  +2.1 ps) in 142 minutes with trials beside it. Its ECO route stopped on
+  DRT-1231 at an SE pin; the full second attempt ran past it but ended
+  with 374 routing markers, which the ECO stage does not yet check. The
+  closing shift and m16 rounds then had nothing to mend, but m32 read
+  -13.8 ps of setup. r22 was stopped there, with no final database and no
+  sign-off run.
 
 Release 1.0 is commit fbbe2a9, tagged `v1.0` (release notes in
 [doc/release.rst](doc/release.rst)). It is rebuilt from its tag with
@@ -149,7 +170,9 @@ scan-mode trees), the clock tree (tree, scan clock balance, insertion trim,
 repairs in m32, m16, shift and m32 again), routing (global route and
 repair in m16, shift and m32, then detailed routing), the ECO rounds (clock
 window, then m16, shift and m32, each skipped when there is nothing to
-mend, with one detailed route after the last), the closing rounds (shift,
+mend, with one detailed route after the last; nets that a round leaves
+unrouted are timed on the placement estimate, and a route that stops on
+DRT-1231 runs again with every signal net taken again), the closing rounds (shift,
 m16 and m32 once more on the ECO rounds' routed and extracted result, the
 same way) and the finish stage (fill, database, DEF, netlist, GDS, SPEF
 and the layout picture) into `build/xcdr/`. It then runs `signoff run
@@ -232,9 +255,11 @@ Open:
   sign-off runs, the tag and the release notes are still to come, from
   one `make signoff` on a clean checkout.
 - Run time: a clean `make signoff` is to take under five hours. Release
-  1.0 took 7 h 55 min on another machine of this kind. Neither of the two
-  ways tried to spare the second ECO route is in the flow, and r20's
-  detailed route took three times r19's (runs/r20_power.rst, Run time).
+  1.0 took 7 h 55 min on another machine of this kind. The cause of r20's
+  slow detailed route is found and removed (Status), and the ECO rounds
+  now estimate their unrouted nets, so that the closing rounds may find
+  nothing to mend and skip their route; no `make signoff` of 1.1 has yet
+  run to its verdict to show the time (runs/r21_router.rst).
 - The locked `cl_*` port entries time the west ports from the block's own
   mean arrival, where the requirements time them to the pin clocks with
   the client bank's 350 ps tree. check-pin-ports stands in and passes
@@ -251,8 +276,11 @@ Known weaknesses (not in `signoff/pending`):
   rounds were added (see runs/r17_closure.rst); r18 was resumed once at
   the ECO stage from its stamps, and its sign-off step ran again, as
   r18b, after `patience = 3` was set. DRT-1231 in an ECO route stopped
-  r14 and r15 and did not come up in r17 or r18; its cause is not found,
-  and on it the ECO stage passes the routed database on.
+  r14 and r15, did not come up in r17 or r18, and stopped a trial ECO
+  route on r20's database twice, each time at a scan pin of a flop that no
+  round had changed. Its cause inside the router is not found. On it the
+  ECO route now routes every signal net again (not yet seen to run), and
+  if that stops too the ECO stage passes the routed database on.
 - On the machine of run r18 the stages run about twice as slowly as in
   r17 (global route and repair 98 minutes against 51, detailed routing
   123 against 48), so a whole `make signoff` there takes about eleven
@@ -266,9 +294,11 @@ Known weaknesses (not in `signoff/pending`):
   the difference between the modes is not found; the m32 Fire false
   paths were tried as a cause in two own OpenROAD sessions and ruled out
   (runs/r18_release.rst).
-- The ECO stage's later rounds time the clock round's new nets without
-  wires; the closing rounds mend what that leaves (r17: 21 hold buffers),
-  at the cost of a second ECO route of about 40 minutes.
+- The ECO stage's later rounds time the clock round's new nets on the
+  placement estimate (commit c01a56b), no longer as wireless. Whether
+  that leaves the closing rounds nothing to mend, and so spares their
+  route of about 40 minutes, has not been seen on a 1.1 build; in r17
+  the closing rounds mended 21 hold endpoints.
 - Shift hold has 6.0 ps of margin, m16 hold 9.3 ps, at FF (release
   1.0). Another build of the same inputs came out with m16 setup at
   +13.1 ps, 5.6 ps under r18b's (release notes, Repeatability).
@@ -276,9 +306,21 @@ Known weaknesses (not in `signoff/pending`):
   the hold muxes while the outline stays release 1.0's. check-utilization
   and the CI floorplan check hold the outline to 1.0's and the
   utilization to at most the 54% target, in place of 54% within a point.
+- flow/eco.tcl accepts a detailed route that ends with routing markers
+  left; r22's ECO route ended with 374. The stage should fail or fall
+  back on that; until it does, the sign-off routing and drc checks are
+  what would catch it.
+- m32 setup fell by 28 ps over r22's ECO rounds (+2.1 routed, -26.2 ps
+  read by the m32 round at `u_igf1/wmask_in[0]`), for a cause not yet
+  found (runs/r22_build.rst).
 - Two detailed routes at once need more than the machine's 48 GB: the
   kernel stopped one of each pair in r19 and r20. Only one detailed route
   may run at a time.
+- The store gates' clock subtrees route without the tree builder's
+  double-spacing rule (commit aeca4b2), unlike the core, line and Fire
+  trees. Their wires are short (about 30 registers a subtree); their
+  effect on clock slew and insertion is judged by the sign-off clocks
+  check and check-clocks, which have not yet run on such a build.
 - The hold muxes found by scripts/power_table.py are the cells within three
   levels of a flop's D pin that read the flop's own output, which may
   take in some data logic; that column is an estimate.
