@@ -177,10 +177,14 @@ ECO_SCRIPT ?=
 # m16 follows the clock round, since r14 missed m16 setup once routed. Only the last round
 # runs the detailed route, for the changes of all four.
 ECO_MODES  ?= clocks m16 shift m32
+# The last round routes every net again from its guides (flow/eco.tcl, DETAILED ROUTE): an
+# incremental route stopped on DRT-1231 in r14, r15, r22 and trials on r20's database, and a
+# full route of r22's edits took 62 minutes on 8 threads, with no marker left.
+ECO_FULL_ROUTE ?= 1
 export ECO_SCRIPT
 
 $(BUILD)/eco/inputs.md5: $(BUILD)/route/$(DESIGN).odb flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) $(ECO_SCRIPT) FORCE
-	$(call stamp,ECO_SCRIPT=$(ECO_SCRIPT) ECO_MODES=$(ECO_MODES))
+	$(call stamp,ECO_SCRIPT=$(ECO_SCRIPT) ECO_MODES=$(ECO_MODES) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE))
 
 # eco_rounds: input database, modes, stage folder, database passed on if its route stops
 # on DRT-1231, and an optional shell prefix. Each round works on the last one's database
@@ -200,21 +204,24 @@ define eco_rounds
 endef
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
-	$(call eco_rounds,$(BUILD)/route/$(DESIGN).odb,$(ECO_MODES),$(BUILD)/eco,$(BUILD)/route/$(DESIGN).odb)
+	$(call eco_rounds,$(BUILD)/route/$(DESIGN).odb,$(ECO_MODES),$(BUILD)/eco,$(BUILD)/route/$(DESIGN).odb,ECO_FULL_ROUTE=$(ECO_FULL_ROUTE); export ECO_FULL_ROUTE;)
 
 # CLOSING ROUNDS
 # One more pass of timing rounds on the ECO stage's routed and extracted database. The ECO
 # stage's later rounds time the clock round's new nets without wires: in r17 the shift round
 # read +5.8 ps of hold, and the clock trim's buffer, once routed, took the final database to
 # -7.2 ps on chain hops into the fire units' gated registers. A round with nothing to mend
-# passes the database on, so a design that the ECO stage closed routes nothing here.
+# passes the database on, so a design that the ECO stage closed routes nothing here. These
+# rounds mend setup by threshold swaps alone (ECO_VT_ONLY), which keep every wire, and hold
+# only where it is missed: the full route of the ECO stage draws new wires, and a route
+# here would draw them again.
 CLOSE_MODES ?= shift m16 m32
 
 $(BUILD)/close/inputs.md5: $(BUILD)/eco/$(DESIGN).odb flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
-	$(call stamp,CLOSE_MODES=$(CLOSE_MODES))
+	$(call stamp,CLOSE_MODES=$(CLOSE_MODES) ECO_VT_ONLY=1)
 
 $(BUILD)/close/$(DESIGN).odb: $(BUILD)/close/inputs.md5
-	$(call eco_rounds,$(BUILD)/eco/$(DESIGN).odb,$(CLOSE_MODES),$(BUILD)/close,$(BUILD)/eco/$(DESIGN).odb,ECO_SCRIPT=;)
+	$(call eco_rounds,$(BUILD)/eco/$(DESIGN).odb,$(CLOSE_MODES),$(BUILD)/close,$(BUILD)/eco/$(DESIGN).odb,ECO_SCRIPT=; ECO_VT_ONLY=1; export ECO_VT_ONLY;)
 
 close: $(BUILD)/close/$(DESIGN).odb
 

@@ -93,6 +93,8 @@ puts [format "before the edits: setup %.1f ps, hold %.1f ps" $setup $hold]
 
 puts "nets without wires: $unrouted (placement estimate)"
 
+set vt_only [expr {[info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY)}]
+
 # A round with nothing to mend passes the database on unchanged.
 set edits [expr {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""}]
 if {!$edits && $eco_mode ne "clocks" && $unrouted == 0 && $setup >= 0.0 && $hold >= 0.0} {
@@ -107,13 +109,34 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
+# The kit's three threshold flavours of a cell share one layout: their abstracts differ in
+# nothing but the names of the implant layers. A swap between flavours therefore counts as
+# no change of the layout: the cell stays locked in legalization, and its nets keep their
+# wires (see VT_ONLY below).
+proc layout_master {inst} {
+    global vt_tags
+    set name [[$inst getMaster] getName]
+    regsub "_([join $vt_tags |])\$" $name "" name
+    return $name
+}
+proc layout_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [layout_master $inst] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
 set masters_before [dict create]
+set flavours_before [dict create]
 foreach inst [[block] getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set masters_before [$inst getName] [layout_master $inst]
+    dict set flavours_before [$inst getName] [[$inst getMaster] getName]
 }
 set nets_before [dict create]
 foreach net [[block] getNets] {
-    dict set nets_before [$net getName] [net_signature $net]
+    dict set nets_before [$net getName] [layout_signature $net]
 }
 global_route -start_incremental
 
@@ -175,8 +198,21 @@ if {$edits} {
     # Two passes aim at 303 ps: in r15 one pass moved the earliest register from 294.4 to
     # 299.6 ps only, since the one subtree it delayed held the earliest of 360.
     trim_insertion clk_fc32 303.0 346.0 2 $clock_pins 0
-} elseif {$eco_mode eq "shift"} {
+} elseif {$eco_mode eq "shift" && !$vt_only} {
     repair_timing -hold -hold_margin $eco_hold_margin
+} elseif {$vt_only} {
+    # Closing rounds (ECO_VT_ONLY=1) mend setup by threshold swaps alone, which keep every
+    # wire, and touch hold only where it is missed. On the database of a trial full route
+    # of r22's ECO edits, m32 read -13.2 ps on 66 endpoints; 13 swaps from RVT to SLVT took
+    # it to +15.0 ps in 28 s, hold unchanged, with no net to route again.
+    if {$eco_mode ne "shift"} {
+        set_false_path -setup -to [get_pins -hierarchical */SI]
+        repair_design
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+    }
+    if {$hold < 0.0} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
 } else {
     set_false_path -setup -to [get_pins -hierarchical */SI]
     repair_design
@@ -184,13 +220,22 @@ if {$edits} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 global_connect
+set swapped 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $flavours_before $name] && [dict get $flavours_before $name] ne [[$inst getMaster] getName]
+        && [dict get $masters_before $name] eq [layout_master $inst]} {
+        incr swapped
+    }
+}
+puts "cells swapped to another threshold flavour: $swapped"
 
 # Unchanged cells are locked through legalization, so only new and resized cells move.
 set locked {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters_before $name] eq [layout_master $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -204,7 +249,7 @@ foreach inst $locked {
 set touched 0
 foreach net [[block] getNets] {
     set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [layout_signature $net]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -225,17 +270,18 @@ if {!$route_now} {
     exit
 }
 # DRT-1231 ("pin does not have access point") stopped ECO routes in r14, r15 and trials on
-# r20's database, each time in the router's second or third pass and on a scan pin (SI or SE)
+# r20's database, each time in the router's first to third pass and on a scan pin (SI or SE)
 # of a flop that no round had changed. The router raises it when a worker meets a pin through
 # a wire of the earlier route while none of the pin's access points, which this session
-# computes again, lies inside the worker. On r20's database, destroying the named pin's net
-# and routing again only moved the stop to another SE pin in the next attempt. So the second
-# attempt destroys the wires of every signal net and routes them all again from their guides
-# with this session's access points, as the route stage does; clock nets keep their wires, so
-# that the tree the clock round timed stays as it is. A third attempt destroys the nets of
-# the pins named then. If the route still stops on DRT-1231, the stage gives up its edits:
-# the last routed database (ECO_FALLBACK) passes on with its SPEF, and the log says so.
-set eco_route_attempts 3
+# computes again, lies inside the worker. Destroying the named pin's net and routing again
+# only moved the stop to another SE pin (r20's database). Destroying the wires of the signal
+# nets alone and keeping the clock nets' wires ran past the error in r22, but ended with 374
+# markers that 60 more passes did not reduce, nearly all of them on the kept fire clock
+# wires. So the second attempt destroys the wires of every net but the supplies and routes
+# them all again from their guides, as the route stage does. ECO_FULL_ROUTE=1 starts with it.
+# A route counts only when it ends with no marker in its report; otherwise, or if the full
+# route stops on DRT-1231 as well, the stage gives up its edits: the last routed database
+# (ECO_FALLBACK) passes on with its SPEF and the log says so. Without ECO_FALLBACK it fails.
 proc access_point_pins {log} {
     set pins {}
     set file [open $log]
@@ -248,58 +294,72 @@ proc access_point_pins {log} {
     return [lsort -unique $pins]
 }
 
+# Markers left in the router's report; a missing report is an error, not a clean route.
+proc route_markers {report} {
+    if {![file exists $report]} {
+        error "detailed route left no report $report"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+proc destroy_all_wires {} {
+    set destroyed 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+proc give_up_edits {reason} {
+    if {![info exists ::env(ECO_FALLBACK)]} {
+        error $reason
+    }
+    set fallback $::env(ECO_FALLBACK)
+    puts "ECO abandoned: $reason; $fallback passes on unchanged"
+    file copy -force $fallback $::db_out
+    file copy -force [file rootname $fallback].spef [file rootname $::db_out].spef
+    exit
+}
+
 if {$touched + $unrouted > 0} {
     set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : $threads}]
     set attempt 1
+    if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
+        puts "wires of [destroy_all_wires] nets destroyed: full route from the guides"
+        set attempt 2
+    }
     while {1} {
         set route_log $out/detailed_route_$attempt.log
+        file delete $out/drc.rpt
         utl::teeFileBegin $route_log
         set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
         utl::teeFileEnd
-        if {!$failed} {
-            break
-        }
-        if {![string match *DRT-1231* $message]} {
+        if {$failed && ![string match *DRT-1231* $message]} {
             error $message
         }
-        set pins [access_point_pins $route_log]
-        puts "detailed route attempt $attempt stopped on DRT-1231 at: $pins"
-        if {$attempt >= $eco_route_attempts || $pins eq ""} {
-            if {![info exists ::env(ECO_FALLBACK)]} {
-                error $message
-            }
-            set fallback $::env(ECO_FALLBACK)
-            puts "ECO abandoned on DRT-1231 after $attempt attempts: $fallback passes on unchanged"
-            file copy -force $fallback $db_out
-            file copy -force [file rootname $fallback].spef [file rootname $db_out].spef
-            exit
-        }
-        if {$attempt == 1} {
-            set destroyed 0
-            foreach net [[block] getNets] {
-                if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr destroyed
-                }
-            }
-            puts "wires of all $destroyed signal nets destroyed; clock nets keep theirs"
+        if {$failed} {
+            set reason "attempt $attempt stopped on DRT-1231 at [access_point_pins $route_log]"
         } else {
-            foreach pin $pins {
-                set split [string last / $pin]
-                set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
-                if {$inst eq "NULL"} {
-                    error "instance of pin $pin not found"
-                }
-                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                puts "wires of net [$net getName] destroyed for pin $pin"
+            set markers [route_markers $out/drc.rpt]
+            if {$markers == 0} {
+                break
             }
+            set reason "attempt $attempt ended with $markers markers"
         }
+        puts "detailed route $reason"
+        if {$attempt >= 2} {
+            give_up_edits $reason
+        }
+        puts "wires of [destroy_all_wires] nets destroyed: full route from the guides"
         incr attempt
     }
-    puts "detailed route done in $attempt attempts"
+    puts "detailed route done in attempt $attempt with no marker"
     set_thread_count $threads
 }
 
