@@ -95,9 +95,12 @@ puts "nets without wires: $unrouted (placement estimate)"
 
 set vt_only [expr {[info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY)}]
 
-# A round with nothing to mend passes the database on unchanged.
+# A round with nothing to mend passes the database on unchanged. A closing round in m16 or
+# m32 also swaps when setup is met by less than the ECO rounds' margin, since a swap keeps
+# every wire: on T1's database m16 would otherwise have stayed at +3.4 ps.
 set edits [expr {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""}]
-if {!$edits && $eco_mode ne "clocks" && $unrouted == 0 && $setup >= 0.0 && $hold >= 0.0} {
+set setup_floor [expr {$vt_only && $eco_mode ni {shift clocks} ? $eco_setup_margin : 0.0}]
+if {!$edits && $eco_mode ne "clocks" && $unrouted == 0 && $setup >= $setup_floor && $hold >= 0.0} {
     puts "nothing to mend in $eco_mode"
     file copy -force $db_in $db_out
     file copy -force $spef_in [file rootname $db_out].spef
