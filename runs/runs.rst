@@ -280,3 +280,13 @@ Area is the instance count and the utilization of the core.
      - 0 (router)
      - 75,628 cells after synthesis
      - main detailed route back to release 1.0's time (29.8 minutes in the router); the ECO route stopped on DRT-1231, its full second attempt ran past it but ended with 374 markers; closing shift and m16 rounds had nothing to mend, m32 read -13.8 ps (runs/r22_build.rst)
+   * - r23
+     - empty build folder, make signoff THREADS=8 DRT_THREADS=14 on a clean clone of 9994a7c, restarted at the ECO stage on 748ef12, fast-forwarded to 991dfa7 before the closing rounds; sign-off step started again by hand
+     - sign-off verdict (SIGNOFF FAIL: electrical)
+     - final +0.26 / +11.2 / +341.4
+     - 0
+     - final +8.3 / +7.1 / +7.1
+     - 0
+     - 0 (router, sign-off drc)
+     - 75,621 cells after synthesis, 90,141 routed
+     - ECO route from the guides ran clean; closing rounds by threshold swaps; 64.72 mW against the 75.0 mW goal with an unchanged abstract; slew over 320 ps at 42 pins of the store test-enable tree and 350.5 ps at a register-file clock pin in m16 keep 1.1 open; 4 h 48 min to the verdict (runs/r23_build.rst)

@@ -10,7 +10,9 @@ them onto a 128-bit line bus at 625 MHz, and on egress it does the
 reverse. It is one flat ASAP7 block with seven `fakeregfile_128x64`
 macros and three timing modes (m32, m16, shift).
 
-![routed block](runs/xcdr_final.png)
+![routed block, release 1.1 candidate (run r23)](runs/r23_final.png)
+
+Release 1.0's routed layout is [runs/xcdr_final.png](runs/xcdr_final.png).
 
 ## Status
 
@@ -18,48 +20,84 @@ Release 1.1 is under way: the per-port stores of the gearboxes and
 transcoders sit behind clock gates of their own (specification, Store
 gates), to bring the M32 workload under 75.0 mW at TT from release 1.0's
 86.5 mW, with function, outline, pins and every 1.0 target unchanged. It
-is not signed off and not tagged.
+is not released and not tagged.
 
-Figures for release 1.1 so far come from run r20 ([runs/r20_power.rst](runs/r20_power.rst)),
-a build of commit 502fa0d's RTL with the flow of commit 0ad9d3b, which
-reached the routed database and the ECO stage:
+Run r23 ([runs/r23_build.rst](runs/r23_build.rst)) is the first 1.1
+build to reach a final database and a sign-off verdict: `make signoff
+THREADS=8 DRT_THREADS=14` from an empty build folder on a clean clone of
+9994a7c, restarted once at the ECO stage on commit 748ef12 and
+fast-forwarded to commit 991dfa7 before its closing rounds; its sign-off
+step was started again once by hand (the record says why). Its build
+inputs are those of commit 991dfa7. It is not one uninterrupted `make
+signoff` of one commit, which the release needs.
 
-| release 1.1 target | limit | measured | run |
+What stays open for release 1.1 after r23:
+
+- check-clocks fails: the latest register-file clock pin arrives at
+  350.5 ps in m16 at SS, over the 350 ps limit (m32: 349.3 ps). The ECO
+  stage's full route (below) draws the clock wires again after the clock
+  round has trimmed the tree on the route stage's wires. The clock round
+  run once more on r23's closing database (trial T4) gave that pin a
+  buffer and brought the core clock to 308.2 to 345.8 ps, with 5 nets to
+  route; the closing rounds now start with that round (commit after the
+  records, not yet built).
+- m32 setup is met by +0.3 ps only (flow reports; sign-off figure in the
+  table). The closing m32 round's threshold swap was judged with two
+  nets on the placement estimate, whose wires `global_route
+  -end_incremental` had destroyed after the m16 round's swap; the flow
+  now keeps the wires of a round whose only edits are swaps (same
+  commit, not yet built).
+- The `--release` run, the release notes and the tag `v1.1` wait on a
+  final database that passes every check from one clean `make signoff`.
+
+r23's sign-off step (`signoff run signoff/xcdr.toml --record`, inside
+`make signoff`) read **SIGNOFF FAIL**: 26 checks passed and one failed,
+electrical. At SS, 42 pins of the store gates' test-enable tree are over
+the 320 ps slew limit in every mode (worst `store_se0_l2_4/A`, 355 ps).
+That net is held by case analysis in m32 and m16, where the flow's
+`repair_design` runs, and no round repaired design in shift; the ECO
+stage's shift round now does (commit after the records, not yet built).
+Own checks: 9 of 10 pass, each failing on its planted fault; check-clocks
+fails (350.5 ps, above). The views build and read back. The sign-off
+step took 58 minutes, and the stages to the final database 3 h 50 min
+with trials beside them, 4 h 48 min in all.
+
+Figures of r23 come from its sign-off run and own checks on the final
+database (build inputs of commit 991dfa7); release 1.0's from r18b.
+
+| target | limit | release 1.1 candidate, r23 | release 1.0, r18b |
 |---|---|---|---|
-| power on the M32 workload at TT (`[[goal]]` on `power_mw`) | at most 75.0 mW | 64.71 mW on the routed database (clock 11.4, sequential 11.3, combinational 12.3, register files 29.7); release 1.0 86.49 mW on r19's ECO-stage database | r20, r19 (`signoff run --only power`) |
-| drop-in for 1.0 | same die, pins, macros, power pins | LEF abstract identical to 1.0's (empty diff); core 199.584 x 142.56 um from the 1.0 outline | r20, r19 |
-| function | testbench, coverage, mutants | bench 17 of 17, lines 99.6%, branches 98.9%, mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` on 502fa0d |
-| cells | estimate about 50,000 | 75,628 after synthesis (release 1.0 89,142) | r20 |
-| floorplan utilization | outline sized at 54% | 49.4% in the 1.0 outline (1.0: 53.5%) | r20 |
-| setup and hold, all modes | 0 ps | routed: setup +3.4 / -9.0 / +341.4 ps, hold +8.4 / +5.1 / +1.1 ps; the ECO rounds that mend these did not finish | r20 (route stage reports) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical (slew, 42 pins of the store test-enable tree); 26 checks pass | SIGNOFF PASS |
+| power on the M32 workload at TT (`[[goal]]`) | at most 75.0 mW | 64.72 mW (clock 11.42, sequential 11.30, combinational 12.30, register files 29.71); goal met | 86.49 mW (clock 22.5, flops 21.2, register files 29.7, other 13.1) |
+| drop-in for 1.0 | same die, pins, macros, power pins | LEF abstract identical to 1.0's (`diff` empty, same MD5); die 203.904 x 146.88 um | |
+| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | 106.25 |
+| M16 latency | at most 232 cycles | 223 cycles (check-latency) | 223 |
+| setup at SS, 5% OCV | 0 ps | m32 +0.26 ps, m16 +11.2 ps, shift +341.4 ps | +23.5 / +18.7 / +340.1 ps |
+| hold at FF | 0 ps | m32 +8.3 ps, m16 +7.1 ps, shift +7.1 ps | +11.7 / +9.3 / +6.0 ps |
+| routing | no violation, no overflow | 0 markers after the route stage, the ECO route and the closing route; signoff routing and drc pass | same |
+| cells (estimate about 50,000) | | 75,621 after synthesis, 90,141 routed standard cells | 89,142 and 96,215 |
+| utilization at floorplan | 54% (1.0 outline kept) | 49.4% | 53.5% |
+| clock skew, m16 and m32 | at most 80 ps | 41.0 ps (clk_fc32, clk_fc16 with the register-file pins), 29.0 ps (clk_odu) | 33.5 and 30.6 ps |
+| insertion at SS | at most 350 ps, core clock 300 to 350 | **missed**: clk_fc16 309.4 to 350.5 ps (register-file pin), clk_fc32 308.2 to 349.3 ps; clk_odu 180.1 to 209.2 ps | 307.2 to 343.5 ps |
+| west ports against the pin clocks | 0 ps | cl_tx hold +5.7 ps (m32), +6.5 ps (m16) | +7.8 and +9.2 ps |
+| SLVT share | at most 35% | 6.95% of cells (6,266), 7.5% of area | 6.5% |
+| standby standard-cell power | at most 15% of M32 load | 9.1% (2.73 mW against 30.07 mW) | 5.1% |
+| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | 471 ps, 1,043 ns | same |
+| scan, 12 chains | within one flop, every SE pin from the enable gate | 1,385 to 1,386 flops, 16,628 SE pins traced | same |
+| control outputs after reset | none unknown | none; ready at clk_odu cycle 29 | same |
+| mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| slew at SS | 320 ps | **missed** at 42 pins (above) | met |
+| clock slew at TT | at most 60 ps | 26.0 ps | 28.6 ps |
+| static IR drop per rail | at most 2.5% | VDD 2.11%, VSS 2.27% (64.7 mW) | VDD 2.28%, VSS 2.43% (86.5 mW) |
 
-Release 1.1 is open. The ECO and closing rounds, the finish stage, the
-sign-off step, the `--release` run and the tag `v1.1` have not run on a
-1.1 database that a committed flow built from an empty folder. What the
-latest session changed and found ([runs/r21_router.rst](runs/r21_router.rst)):
-
-- r20's slow detailed route came from the tree builder's double-spacing
-  rule on the store gates' subtrees (750 ruled nets against release 1.0's
-  172). With the rule taken off them after the tree (commit aeca4b2), the
-  router's first pass took 1 h 48 min of CPU and 8.6 minutes in run r22,
-  against 1 h 49 min and 9.0 minutes for release 1.0 (r19) and 3 h 20 min
-  and 21.8 minutes for r20.
-- The ECO rounds now time the nets that earlier rounds left unrouted on
-  the placement estimate (commit c01a56b); before, `read_spef` had
-  cleared those estimates and the nets counted as wireless.
-- An ECO route on r20's database stopped on DRT-1231 at an SE pin of an
-  unchanged flop; a retry with that net taken again stopped on another SE
-  pin. The ECO route now routes every signal net again from its guide
-  when its first attempt stops on DRT-1231 (commit f24407f).
-- Run r22 ([runs/r22_build.rst](runs/r22_build.rst)), `make signoff` on a
-  clean clone of a6cc346 continued from the ECO stage on f24407f, reached
-  the routed database (setup +2.1 / -11.1 / +341.3 ps, hold +7.7 / +5.4 /
-  +2.1 ps) in 142 minutes with trials beside it. Its ECO route stopped on
-  DRT-1231 at an SE pin; the full second attempt ran past it but ended
-  with 374 routing markers, which the ECO stage does not yet check. The
-  closing shift and m16 rounds then had nothing to mend, but m32 read
-  -13.8 ps of setup. r22 was stopped there, with no final database and no
-  sign-off run.
+The ECO stage now routes every net again from its guides (commit
+748ef12): incremental ECO routes had stopped on DRT-1231 at scan pins of
+unchanged flops (r14, r15, r22, trials on r20's database), and a full
+route of r22's edits ran clean (trial T1). A full route draws the wires
+again, which left m32 at -13.2 ps on 66 endpoints, so the closing rounds
+mend setup by threshold swaps alone, whose layouts are identical and
+keep every wire (13 swaps in trial T2; one in m16 and one in m32 in
+r23).
 
 Release 1.0 is commit fbbe2a9, tagged `v1.0` (release notes in
 [doc/release.rst](doc/release.rst)). It is rebuilt from its tag with
@@ -89,33 +127,6 @@ m32 setup +22.2 ps (r18b +23.5), m16 setup +13.1 ps (+18.7) and m32 hold
 (7 nets touched against 47); without its logs the cause is not found
 (release notes, Repeatability). Release 1.0's margins therefore repeat on
 one machine and lie within a few picoseconds across machines.
-
-The figures in the table are release 1.0's, from r18b, the sign-off step
-on the database that r18 built.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, every check | r18b (signoff, `--record`) |
-| throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | r18b (signoff bench) |
-| M16 latency, client word to ingress queue | at most 232 cycles (273 ns) | 223 cycles at TRAP_PAR 40 (to the queue write, specification's M16 latency section); 240 cycles to `ln_tx` in the testbench | r18b (check-latency; signoff bench) |
-| setup at SS, 5% OCV | 0 ps | m32 +23.5 ps, m16 +18.7 ps, shift +340.1 ps | r18b final (signoff slack) |
-| hold at FF | 0 ps | m32 +11.7 ps, m16 +9.3 ps, shift +6.0 ps | r18b final (signoff slack) |
-| routing | no violation, no overflow | 0 after detailed routing and after each ECO route, no global-route overflow | r18 (router); r18b (signoff routing, drc) |
-| placed instances (estimate) | about 50,000 | 89,142 cells after synthesis, 96,215 standard cells routed (taps, fill and macros apart) | r18 (synthesis); r18b (check-cells) |
-| utilization at floorplan | 54% | 53.5% (53.9% with taps; die 203.90 x 146.88 um, core 199.58 x 142.56 um) | r18b (check-utilization) |
-| clock skew per clock, m16 and m32 | at most 80 ps | 33.5 ps (clk_fc32 and clk_fc16, register-file pins included), 30.6 ps (clk_odu) | r18b (check-clocks) |
-| insertion from the pin | at most 350 ps (core clock 300 to 350) | clk_fc32 307.2 to 340.7 ps, clk_fc16 309.9 to 343.5 ps, clk_odu 176.6 to 207.2 ps at SS | r18b (check-clocks) |
-| west ports against the pin clocks | 0 ps | cl_tx hold +7.8 ps (m32) and +9.2 ps (m16); cl_rx and cl_tx setup met | r18b (check-pin-ports) |
-| SLVT share | at most 35% | 6.5% of cells (6,292 of 96,215), 6.2% of area | r18b (check-cells) |
-| standby standard-cell power | at most 15% of M32 load | 5.1% (2.68 mW against 52.5 mW at TT, final SPEF, 2 us netlist dumps) | r18b (check-standby) |
-| mode switching, 20 switches | phases at least 470 ps, resume within 2 us | shortest phase 471 ps, worst resume 1,043 ns, on the final netlist | r18b (check-switch) |
-| scan, 12 chains | balanced within one flop | 1,385 to 1,386 flops, every chain shifted through the final netlist, all 16,628 SE pins fed from the enable gate | r18b (check-scan) |
-| control outputs after reset | none unknown | none unknown from rst_n rising; ready bits up at clk_odu cycle 29, final netlist | r18b (check-xprop) |
-| slew, capacitance at SS | 320 ps | met at every pin in every mode | r18b (signoff electrical) |
-| port buffers | every port buffered | met, the 12 `scan_out` ports included | r18b (signoff electrical) |
-| clock slew at TT | at most 60 ps | 28.6 ps worst of 16,638 clock pins | r18b (signoff clocks) |
-| port skew at SS | clk_fc32 at most 47.1 ps, clk_odu at most 80 ps | 9.2 ps over 138 registers, 5.3 ps over 406 | r18b (signoff clocks) |
-| static IR drop per rail | at most 2.5% | VDD 2.28%, VSS 2.43% on the m32 workload (86.5 mW at TT), fed at the M9 pins | r18b (signoff ir, power) |
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
@@ -170,11 +181,13 @@ scan-mode trees), the clock tree (tree, scan clock balance, insertion trim,
 repairs in m32, m16, shift and m32 again), routing (global route and
 repair in m16, shift and m32, then detailed routing), the ECO rounds (clock
 window, then m16, shift and m32, each skipped when there is nothing to
-mend, with one detailed route after the last; nets that a round leaves
-unrouted are timed on the placement estimate, and a route that stops on
-DRT-1231 runs again with every signal net taken again), the closing rounds (shift,
-m16 and m32 once more on the ECO rounds' routed and extracted result, the
-same way) and the finish stage (fill, database, DEF, netlist, GDS, SPEF
+mend; nets that a round leaves unrouted are timed on the placement
+estimate; after the last round every net is routed again from its
+guides, and a route counts only with no marker left), the closing rounds
+(clock window, shift, m16 and m32 once more on the ECO rounds' routed and
+extracted result; setup is mended by threshold swaps alone, which keep
+every wire, hold only where it is missed, and the last round routes what
+the others changed, incrementally first) and the finish stage (fill, database, DEF, netlist, GDS, SPEF
 and the layout picture) into `build/xcdr/`. It then runs `signoff run
 signoff/xcdr.toml --record` whole and, beside it, the hand-off views
 (`make views` and their planted fault) and every own check with its
@@ -183,7 +196,8 @@ planted fault, three at a time. The command's verdict is in
 `build/xcdr/checks/summary.txt`, and each check's figures in
 `build/xcdr/checks/NAME/result.txt`. A stage reruns when the content of
 its inputs changes. On 15 cores the stages to the final database took
-about 4.6 hours in run r17 (two ECO routes of about 30 minutes each among
+3 h 50 min in run r23 (release 1.1 candidate, with trials beside it) and
+its sign-off step 58 minutes; they took about 4.6 hours in run r17 (two ECO routes of about 30 minutes each among
 them), and the sign-off step about 70 minutes. On the slower machine of
 runs r18 and r18b the stages took about eight and a half hours and the sign-off step
 94 minutes, its m32 timing sessions the longest part.
@@ -250,16 +264,19 @@ unless named):
 
 Open:
 
-- Release 1.1 (see Status): the power goal is met on r20's routed
-  database, but the ECO and closing rounds, the finish stage, both
-  sign-off runs, the tag and the release notes are still to come, from
-  one `make signoff` on a clean checkout.
-- Run time: a clean `make signoff` is to take under five hours. Release
-  1.0 took 7 h 55 min on another machine of this kind. The cause of r20's
-  slow detailed route is found and removed (Status), and the ECO rounds
-  now estimate their unrouted nets, so that the closing rounds may find
-  nothing to mend and skip their route; no `make signoff` of 1.1 has yet
-  run to its verdict to show the time (runs/r21_router.rst).
+- Release 1.1 (see Status): r23 met the power goal (64.72 mW) with an
+  unchanged abstract, but read SIGNOFF FAIL on the slew of the store
+  test-enable tree and missed the 350 ps insertion limit by 0.5 ps at a
+  register-file clock pin in m16; m32 setup is +0.26 ps. The fixes are
+  committed after r23's records and have not been built. The `--release`
+  run, the release notes and the tag wait on one clean `make signoff`
+  that passes.
+- Run time: a clean `make signoff` is to take under five hours. r23 took
+  4 h 48 min to its verdict (3 h 50 min to the final database, 58 minutes
+  of sign-off), against 7 h 55 min for release 1.0 on another machine of
+  this kind; but r23 was restarted once and its sign-off step started
+  again by hand (runs/r23_build.rst), and the fixes above add a clock
+  round and possibly a route to the closing rounds.
 - The locked `cl_*` port entries time the west ports from the block's own
   mean arrival, where the requirements time them to the pin clocks with
   the client bank's 350 ps tree. check-pin-ports stands in and passes
@@ -278,9 +295,19 @@ Known weaknesses (not in `signoff/pending`):
   r18b, after `patience = 3` was set. DRT-1231 in an ECO route stopped
   r14 and r15, did not come up in r17 or r18, and stopped a trial ECO
   route on r20's database twice, each time at a scan pin of a flop that no
-  round had changed. Its cause inside the router is not found. On it the
-  ECO route now routes every signal net again (not yet seen to run), and
-  if that stops too the ECO stage passes the routed database on.
+  round had changed. Its cause inside the router is not found. The ECO
+  route now routes every net again from its guides (clean in trial T1 and
+  in r23); the closing rounds' route is incremental first and may still
+  meet it, and then routes every net again, which draws new wires after
+  the last timing round (runs/r23_build.rst).
+- r23 is not one uninterrupted `make signoff`: it was restarted at the
+  ECO stage on 748ef12, a file changed under it before its closing
+  rounds, and its sign-off step's three sub-makes, finding the ECO
+  stage's stamp changed, began that stage again all at once; they were
+  stopped, the ECO stage's outputs were touched so that make kept them,
+  and the sign-off step ran again on the untouched final database. The
+  `signoff` rule's sub-makes each check the whole chain, so any input
+  changed during a run makes them rebuild stages side by side.
 - On the machine of run r18 the stages run about twice as slowly as in
   r17 (global route and repair 98 minutes against 51, detailed routing
   123 against 48), so a whole `make signoff` there takes about eleven
@@ -294,11 +321,11 @@ Known weaknesses (not in `signoff/pending`):
   the difference between the modes is not found; the m32 Fire false
   paths were tried as a cause in two own OpenROAD sessions and ruled out
   (runs/r18_release.rst).
-- The ECO stage's later rounds time the clock round's new nets on the
-  placement estimate (commit c01a56b), no longer as wireless. Whether
-  that leaves the closing rounds nothing to mend, and so spares their
-  route of about 40 minutes, has not been seen on a 1.1 build; in r17
-  the closing rounds mended 21 hold endpoints.
+- The closing rounds' setup repair by threshold swaps was judged, in
+  r23's m32 round, with two nets on the placement estimate whose wires
+  the global router had taken away after an earlier swap; the route
+  then left m32 at +0.26 ps. The flow now keeps the wires of a round
+  whose only edits are swaps (not yet built).
 - Shift hold has 6.0 ps of margin, m16 hold 9.3 ps, at FF (release
   1.0). Another build of the same inputs came out with m16 setup at
   +13.1 ps, 5.6 ps under r18b's (release notes, Repeatability).
@@ -306,26 +333,22 @@ Known weaknesses (not in `signoff/pending`):
   the hold muxes while the outline stays release 1.0's. check-utilization
   and the CI floorplan check hold the outline to 1.0's and the
   utilization to at most the 54% target, in place of 54% within a point.
-- flow/eco.tcl accepts a detailed route that ends with routing markers
-  left; r22's ECO route ended with 374. The stage should fail or fall
-  back on that; until it does, the sign-off routing and drc checks are
-  what would catch it.
-- m32 setup fell by 28 ps over r22's ECO rounds (+2.1 routed, -26.2 ps
-  read by the m32 round at `u_igf1/wmask_in[0]`), for a cause not yet
-  found (runs/r22_build.rst).
+- The store test-enable tree is buffered by tiles at the tree stage and
+  repaired for slew only in the ECO stage's shift round (not yet built);
+  the route stage's shift repair does hold alone.
 - Two detailed routes at once need more than the machine's 48 GB: the
   kernel stopped one of each pair in r19 and r20. Only one detailed route
   may run at a time.
 - The store gates' clock subtrees route without the tree builder's
   double-spacing rule (commit aeca4b2), unlike the core, line and Fire
-  trees. Their wires are short (about 30 registers a subtree); their
-  effect on clock slew and insertion is judged by the sign-off clocks
-  check and check-clocks, which have not yet run on such a build.
+  trees. Their wires are short (about 30 registers a subtree). In r23
+  the sign-off clocks check passed (clock slew 26.0 ps at TT) and
+  check-clocks read a skew of 41.0 ps against 1.0's 33.5 ps.
 - The hold muxes found by scripts/power_table.py are the cells within three
   levels of a flop's D pin that read the flop's own output, which may
   take in some data logic; that column is an estimate.
-- The cell count is 92% over the planned 50,000 (96,215 routed standard
-  cells). TRAP_PAR moves it by 2% at most (run r14b), and the per-port
+- The cell count is 80% over the planned 50,000 (90,141 routed standard
+  cells in r23; release 1.0 96,215). TRAP_PAR moves it by 2% at most (run r14b), and the per-port
   superblock stores dominate.
 - The latency margin at TRAP_PAR 40 is 9 cycles to the queue write and
   about 8 cycles (9.8 ns) to the testbench's `ln_tx` limit, on one seed.
