@@ -212,10 +212,15 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
 # read +5.8 ps of hold, and the clock trim's buffer, once routed, took the final database to
 # -7.2 ps on chain hops into the fire units' gated registers. A round with nothing to mend
 # passes the database on, so a design that the ECO stage closed routes nothing here. These
-# rounds mend setup by threshold swaps alone (ECO_VT_ONLY), which keep every wire, and hold
-# only where it is missed: the full route of the ECO stage draws new wires, and a route
-# here would draw them again.
-CLOSE_MODES ?= shift m16 m32
+# rounds mend setup by threshold swaps alone (ECO_VT_ONLY), whose layouts equal the cells
+# they replace, and hold only where it is missed: the full route of the ECO stage draws new
+# wires, and a full route here would draw them again. The swapped cells' nets and the clock
+# round's nets are routed incrementally by the last round.
+# The clock round comes first again, because the ECO stage's full route draws the clock wires
+# anew after its clock round: in r23 the latest register-file clock pin then arrived at
+# 350.5 ps in m16, and the round run once more on that database (trial T4) gave it a buffer
+# and kept the core clock inside 308.2 to 345.8 ps, with 5 nets for the last round to route.
+CLOSE_MODES ?= clocks shift m16 m32
 
 $(BUILD)/close/inputs.md5: $(BUILD)/eco/$(DESIGN).odb flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
 	$(call stamp,CLOSE_MODES=$(CLOSE_MODES) ECO_VT_ONLY=1)

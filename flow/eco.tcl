@@ -202,16 +202,25 @@ if {$edits} {
     # 299.6 ps only, since the one subtree it delayed held the earliest of 360.
     trim_insertion clk_fc32 303.0 346.0 2 $clock_pins 0
 } elseif {$eco_mode eq "shift" && !$vt_only} {
+    # The store gates' test enable is held by case analysis in m32 and m16, so only shift
+    # sees its slew: r23's sign-off found 42 pins over 320 ps at SS on that tree
+    # (store_se0_l2_4/A 355 ps), which the functional rounds' repair_design had not seen.
+    repair_design
     repair_timing -hold -hold_margin $eco_hold_margin
 } elseif {$vt_only} {
-    # Closing rounds (ECO_VT_ONLY=1) mend setup by threshold swaps alone, which keep every
-    # wire, and touch hold only where it is missed. On the database of a trial full route
+    # Closing rounds (ECO_VT_ONLY=1) mend setup by threshold swaps alone, whose layouts are
+    # those of the cells they replace, and touch hold only where it is missed. The swapped
+    # cells' nets still lose their wires in the session (r23: two nets after one swap, also
+    # when global_route -end_incremental is left out, cause not found), so the last closing
+    # round routes them. On the database of a trial full route
     # of r22's ECO edits, m32 read -13.2 ps on 66 endpoints; 13 swaps from RVT to SLVT took
     # it to +15.0 ps in 28 s, hold unchanged, with no net to route again.
     if {$eco_mode ne "shift"} {
         set_false_path -setup -to [get_pins -hierarchical */SI]
         repair_design
         repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+    } else {
+        repair_design
     }
     if {$hold < 0.0} {
         repair_timing -hold -hold_margin $eco_hold_margin

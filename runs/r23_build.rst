@@ -239,8 +239,15 @@ Causes and the changes after this record
   clock came to 308.2 to 345.8 ps, and 5 nets were left to route. The
   closing rounds now begin with the clock round; the last closing round
   routes its nets.
-* The swap that lost its wires. The closing rounds now leave out
-  ``global_route -end_incremental`` when no net is touched, so a round
-  whose only edits are swaps keeps every wire.
+* The swap that lost its wires. Trial T5a ran the closing m16 round
+  once more on r23's ECO-stage output with ``global_route
+  -end_incremental`` left out when no net is touched: one swap, no net
+  touched, and the written database still had two nets without wires.
+  So the probe's finding (wires gone after ``-end_incremental``) is not
+  the whole cause; it is not found, the change was not kept, and the last
+  closing round goes on routing such nets.
+* Trial T5b ran the ECO stage's shift round with ``repair_design`` on
+  r22's round-2 database: it found one slew violation and inserted 3
+  buffers in 1 net, in a round that touched 124 nets.
 
-None of the three changes has been through a build yet.
+Neither kept change has been through a build yet.

@@ -41,12 +41,12 @@ What stays open for release 1.1 after r23:
   buffer and brought the core clock to 308.2 to 345.8 ps, with 5 nets to
   route; the closing rounds now start with that round (commit after the
   records, not yet built).
-- m32 setup is met by +0.3 ps only (flow reports; sign-off figure in the
-  table). The closing m32 round's threshold swap was judged with two
-  nets on the placement estimate, whose wires `global_route
-  -end_incremental` had destroyed after the m16 round's swap; the flow
-  now keeps the wires of a round whose only edits are swaps (same
-  commit, not yet built).
+- m32 setup is met by +0.26 ps only. The closing m32 round's threshold
+  swap was judged with two nets on the placement estimate: the nets of
+  the cell that the m16 round had swapped lost their wires in that
+  session, and the m32 round routed them. Leaving out `global_route
+  -end_incremental` in a round with no touched net did not keep them
+  (trial T5), so the cause is not found and not fixed.
 - The `--release` run, the release notes and the tag `v1.1` wait on a
   final database that passes every check from one clean `make signoff`.
 
@@ -95,9 +95,10 @@ The ECO stage now routes every net again from its guides (commit
 unchanged flops (r14, r15, r22, trials on r20's database), and a full
 route of r22's edits ran clean (trial T1). A full route draws the wires
 again, which left m32 at -13.2 ps on 66 endpoints, so the closing rounds
-mend setup by threshold swaps alone, whose layouts are identical and
-keep every wire (13 swaps in trial T2; one in m16 and one in m32 in
-r23).
+mend setup by threshold swaps alone, whose layouts are identical, so
+that only the swapped cells' nets need routing again (13 swaps in trial
+T2; one in m16 and one in m32 in r23, whose four nets the last closing
+round routed).
 
 Release 1.0 is commit fbbe2a9, tagged `v1.0` (release notes in
 [doc/release.rst](doc/release.rst)). It is rebuilt from its tag with
@@ -267,8 +268,8 @@ Open:
 - Release 1.1 (see Status): r23 met the power goal (64.72 mW) with an
   unchanged abstract, but read SIGNOFF FAIL on the slew of the store
   test-enable tree and missed the 350 ps insertion limit by 0.5 ps at a
-  register-file clock pin in m16; m32 setup is +0.26 ps. The fixes are
-  committed after r23's records and have not been built. The `--release`
+  register-file clock pin in m16; m32 setup is +0.26 ps. Fixes for the
+  first two are committed after r23's records and have not been built. The `--release`
   run, the release notes and the tag wait on one clean `make signoff`
   that passes.
 - Run time: a clean `make signoff` is to take under five hours. r23 took
@@ -276,7 +277,7 @@ Open:
   of sign-off), against 7 h 55 min for release 1.0 on another machine of
   this kind; but r23 was restarted once and its sign-off step started
   again by hand (runs/r23_build.rst), and the fixes above add a clock
-  round and possibly a route to the closing rounds.
+  round and the route of its nets to the closing rounds.
 - The locked `cl_*` port entries time the west ports from the block's own
   mean arrival, where the requirements time them to the pin clocks with
   the client bank's 350 ps tree. check-pin-ports stands in and passes
@@ -323,9 +324,9 @@ Known weaknesses (not in `signoff/pending`):
   (runs/r18_release.rst).
 - The closing rounds' setup repair by threshold swaps was judged, in
   r23's m32 round, with two nets on the placement estimate whose wires
-  the global router had taken away after an earlier swap; the route
-  then left m32 at +0.26 ps. The flow now keeps the wires of a round
-  whose only edits are swaps (not yet built).
+  were lost after an earlier swap; the route then left m32 at +0.26 ps.
+  Why a swap loses its nets' wires in the session is not found (trial
+  T5).
 - Shift hold has 6.0 ps of margin, m16 hold 9.3 ps, at FF (release
   1.0). Another build of the same inputs came out with m16 setup at
   +13.1 ps, 5.6 ps under r18b's (release notes, Repeatability).
