@@ -95,6 +95,46 @@ puts "nets without wires: $unrouted (placement estimate)"
 
 set vt_only [expr {[info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY)}]
 
+# A swap takes the wires off the swapped cell's nets in the session (cause not found), and
+# the round then times those nets on the placement estimate, which on a net of many pins is
+# far from its route. In r23 and trial T6 the closing m32 round swapped one load of a net of
+# 101 pins; the estimate of that net took all 66 failing endpoints from -13.2 to +15.5 ps,
+# and the routed result read +0.26 ps (r23) and -12.2 ps (T6). In closing rounds the cells
+# on nets of more than vt_keep_pins pins keep their flavour, so a swap only unwires small
+# nets, whose estimate lies close to their route.
+set vt_keep_pins 16
+set dont_touch_cells {}
+proc keep_flavours_on_large_nets {limit} {
+    global dont_touch_cells
+    set names [dict create]
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $limit} {
+            foreach iterm [$net getITerms] {
+                dict set names [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $names] {
+        set inst [sta::find_instance $name]
+        if {$inst eq "NULL"} {
+            error "instance $name of the database not found in timing"
+        }
+        rsz::set_dont_touch_instance $inst 1
+        lappend dont_touch_cells $inst
+    }
+    return [llength $dont_touch_cells]
+}
+proc unset_dont_touch_cells {} {
+    global dont_touch_cells
+    foreach inst $dont_touch_cells {
+        rsz::set_dont_touch_instance $inst 0
+    }
+    set dont_touch_cells {}
+}
+
 # A round with nothing to mend passes the database on unchanged. A closing round in m16 or
 # m32 also swaps when setup is met by less than the ECO rounds' margin, since a swap keeps
 # every wire: on T1's database m16 would otherwise have stayed at +3.4 ps.
@@ -212,13 +252,18 @@ if {$edits} {
     # those of the cells they replace, and touch hold only where it is missed. The swapped
     # cells' nets still lose their wires in the session (r23: two nets after one swap, also
     # when global_route -end_incremental is left out, cause not found), so the last closing
-    # round routes them. On the database of a trial full route
+    # round routes them, and cells on large nets keep their flavour (keep_flavours_on_large_nets:
+    # in trial T6b the m32 round then swapped OA222x2 _086271_ ahead of the 101-pin net, where
+    # it had swapped a load of that net). On the database of a trial full route
     # of r22's ECO edits, m32 read -13.2 ps on 66 endpoints; 13 swaps from RVT to SLVT took
     # it to +15.0 ps in 28 s, hold unchanged, with no net to route again.
     if {$eco_mode ne "shift"} {
         set_false_path -setup -to [get_pins -hierarchical */SI]
         repair_design
+        set kept [keep_flavours_on_large_nets $vt_keep_pins]
+        puts "cells on nets of more than $vt_keep_pins pins, flavour kept: $kept"
         repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+        unset_dont_touch_cells
     } else {
         repair_design
     }
