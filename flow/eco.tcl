@@ -127,6 +127,61 @@ proc keep_flavours_on_large_nets {limit} {
     }
     return [llength $dont_touch_cells]
 }
+# The test-enable trees (scan_se, fire_se, store_se) are held by case analysis in every mode,
+# and repair_design left their slew alone: in r23's sign-off and trial T6, 37 to 39 SE pins of
+# u_eg_xcode's stores read up to 339.6 ps at SS behind leaf buffers (BUFx4f) of 63 loads, whose
+# 6.5 um tiles hold more flops than the 22 the tree was sized for. Each driver of such a net
+# whose loads see more than the limit is made one size larger, three passes at most; the cell
+# changes its layout, so it is legalized and its nets are routed again.
+set test_enable_larger {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4 BUFx4f BUFx4f BUFx6f BUFx6f BUFx8
+    BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx12f BUFx12f BUFx16f}
+set test_enable_slew 300.0
+proc test_enable_pins_over {limit} {
+    set cells [get_cells -quiet {scan_se_* store_se* fire_se_*}]
+    set over {}
+    foreach pin [concat [get_pins -hierarchical -quiet */SE] \
+            [get_pins -quiet -of_objects $cells -filter "direction == input"]] {
+        if {[get_property $pin slew_max] > $limit} {
+            lappend over $pin
+        }
+    }
+    return $over
+}
+proc upsize_test_enable_drivers {limit} {
+    global test_enable_larger
+    set upsized {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set drivers [dict create]
+        foreach pin [test_enable_pins_over $limit] {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+                }
+            }
+        }
+        set changed 0
+        dict for {name inst} $drivers {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF[^_]+)_(ASAP7_75t_\w+)$} $master -> size suffix]
+                || ![dict exists $test_enable_larger $size]} {
+                puts "test enable driver $name ($master) over the slew limit, no larger size"
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster "[dict get $test_enable_larger $size]_$suffix"]
+            lappend upsized $name
+            incr changed
+        }
+        puts [format "test enable drivers made larger, pass %d: %d" $pass $changed]
+        if {$changed == 0} {
+            break
+        }
+    }
+    return [llength [lsort -unique $upsized]]
+}
 proc unset_dont_touch_cells {} {
     global dont_touch_cells
     foreach inst $dont_touch_cells {
@@ -140,7 +195,13 @@ proc unset_dont_touch_cells {} {
 # every wire: on T1's database m16 would otherwise have stayed at +3.4 ps.
 set edits [expr {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""}]
 set setup_floor [expr {$vt_only && $eco_mode ni {shift clocks} ? $eco_setup_margin : 0.0}]
-if {!$edits && $eco_mode ne "clocks" && $unrouted == 0 && $setup >= $setup_floor && $hold >= 0.0} {
+set slew_over 0
+if {$eco_mode eq "shift"} {
+    set slew_over [llength [test_enable_pins_over $test_enable_slew]]
+    puts "test enable pins over $test_enable_slew ps: $slew_over"
+}
+if {!$edits && $eco_mode ne "clocks" && $unrouted == 0 && $setup >= $setup_floor && $hold >= 0.0
+        && $slew_over == 0} {
     puts "nothing to mend in $eco_mode"
     file copy -force $db_in $db_out
     file copy -force $spef_in [file rootname $db_out].spef
@@ -246,6 +307,7 @@ if {$edits} {
     # sees its slew: r23's sign-off found 42 pins over 320 ps at SS on that tree
     # (store_se0_l2_4/A 355 ps), which the functional rounds' repair_design had not seen.
     repair_design
+    upsize_test_enable_drivers $test_enable_slew
     repair_timing -hold -hold_margin $eco_hold_margin
 } elseif {$vt_only} {
     # Closing rounds (ECO_VT_ONLY=1) mend setup by threshold swaps alone, whose layouts are
@@ -266,6 +328,7 @@ if {$edits} {
         unset_dont_touch_cells
     } else {
         repair_design
+        upsize_test_enable_drivers $test_enable_slew
     }
     if {$hold < 0.0} {
         repair_timing -hold -hold_margin $eco_hold_margin
