@@ -207,26 +207,43 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
 	$(call eco_rounds,$(BUILD)/route/$(DESIGN).odb,$(ECO_MODES),$(BUILD)/eco,$(BUILD)/route/$(DESIGN).odb,ECO_FULL_ROUTE=$(ECO_FULL_ROUTE); export ECO_FULL_ROUTE;)
 
 # CLOSING ROUNDS
-# One more pass of timing rounds on the ECO stage's routed and extracted database. The ECO
-# stage's later rounds time the clock round's new nets without wires: in r17 the shift round
-# read +5.8 ps of hold, and the clock trim's buffer, once routed, took the final database to
-# -7.2 ps on chain hops into the fire units' gated registers. A round with nothing to mend
-# passes the database on, so a design that the ECO stage closed routes nothing here. These
-# rounds mend setup by threshold swaps alone (ECO_VT_ONLY), whose layouts equal the cells
-# they replace, and hold only where it is missed: the full route of the ECO stage draws new
-# wires, and a full route here would draw them again. The swapped cells' nets and the clock
-# round's nets are routed incrementally by the last round.
-# The clock round comes first again, because the ECO stage's full route draws the clock wires
-# anew after its clock round: in r23 the latest register-file clock pin then arrived at
-# 350.5 ps in m16, and the round run once more on that database (trial T4) gave it a buffer
-# and kept the core clock inside 308.2 to 345.8 ps, with 5 nets for the last round to route.
-CLOSE_MODES ?= clocks shift m16 m32
+# Threshold swaps on the ECO stage's routed and extracted database, one mode a round, with no
+# route (ECO_SWAP_ONLY, flow/eco.tcl SWAP-ONLY ROUNDS): a first session chooses the swaps on
+# the routed wires and writes them to swaps.txt, and a second puts them onto the input
+# database with nothing else loaded, so every wire stays and the routed SPEF stays valid (the
+# kit's flavours of a cell share one layout). Drivers of nets over the slew limit take the
+# fastest flavour first. Until run r24 these rounds could add cells, and their last round
+# routed: the swapped cells' nets lost their wires at the incremental global route, r23's
+# closing route drew a 101-pin net again (m32 +0.26 ps, -12.2 ps in trial T6 on the same
+# edits), and r24's stopped on DRT-1231, drew everything again from the guides, ended with
+# 266 markers and gave its edits up, which left m32 at -10.4 ps. On r23's final database the
+# swap-only m32 round took m32 from +0.26 to +15.2 ps, extracted afterwards (trial T8).
+CLOSE_MODES ?= m16 m32
+
+define swap_rounds
+	@db=$(1); round=1; \
+	for mode in $(2); do \
+		out=$(3)/round$$round/$(DESIGN).odb; mkdir -p $$(dirname $$out); rm -f $$(dirname $$out)/swaps.txt; \
+		time ECO_SCRIPT= ECO_VT_ONLY=1 ECO_SWAP_ONLY=1 ECO_MODE=$$mode ECO_IN=$$db ECO_SPEF=$${db%.odb}.spef \
+			ECO_OUT=$$out $(OR_RUN) flow/eco.tcl > $(3)/round$${round}_$$mode.log 2>&1 \
+			|| { tail -20 $(3)/round$${round}_$$mode.log; exit 1; }; \
+		if [ -f $$(dirname $$out)/swaps.txt ]; then \
+			ECO_SWAP_LIST=$$(dirname $$out)/swaps.txt ECO_IN=$$db ECO_SPEF=$${db%.odb}.spef ECO_OUT=$$out \
+				$(OR_RUN) flow/eco.tcl > $(3)/round$${round}_$${mode}_apply.log 2>&1 \
+				|| { tail -20 $(3)/round$${round}_$${mode}_apply.log; exit 1; }; \
+		fi; \
+		grep -h "before the edits\|nothing to mend\|slew limit\|swapped\|after the swaps\|swaps applied" \
+			$(3)/round$${round}_$$mode*.log; \
+		db=$$out; round=$$((round + 1)); \
+	done; \
+	cp $$db $(3)/$(DESIGN).odb; cp $${db%.odb}.spef $(3)/$(DESIGN).spef
+endef
 
 $(BUILD)/close/inputs.md5: $(BUILD)/eco/$(DESIGN).odb flow/settings.tcl flow/eco.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
-	$(call stamp,CLOSE_MODES=$(CLOSE_MODES) ECO_VT_ONLY=1)
+	$(call stamp,CLOSE_MODES=$(CLOSE_MODES) ECO_SWAP_ONLY=1)
 
 $(BUILD)/close/$(DESIGN).odb: $(BUILD)/close/inputs.md5
-	$(call eco_rounds,$(BUILD)/eco/$(DESIGN).odb,$(CLOSE_MODES),$(BUILD)/close,$(BUILD)/eco/$(DESIGN).odb,ECO_SCRIPT=; ECO_VT_ONLY=1; export ECO_VT_ONLY;)
+	$(call swap_rounds,$(BUILD)/eco/$(DESIGN).odb,$(CLOSE_MODES),$(BUILD)/close)
 
 close: $(BUILD)/close/$(DESIGN).odb
 

@@ -15,6 +15,51 @@ source flow/lib/report.tcl
 source flow/lib/nets.tcl
 source flow/lib/clock.tcl
 
+# SWAP APPLICATION
+# The second session of a swap-only round (ECO_SWAP_LIST, see SWAP-ONLY ROUNDS): the swaps
+# that the first session chose go onto the input database with nothing else loaded, which
+# keeps every wire, and the routed SPEF passes on with it.
+if {[info exists ::env(ECO_SWAP_LIST)]} {
+    read_db $db_in
+    set file [open $::env(ECO_SWAP_LIST)]
+    set swaps [split [string trim [read $file]] "\n"]
+    close $file
+    set wired_before 0
+    foreach net [[block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr wired_before
+        }
+    }
+    foreach line $swaps {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name from to
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+            error "swap list: $name is not a $from in $db_in"
+        }
+        set master [[ord::get_db] findMaster $to]
+        if {$master eq "NULL"} {
+            error "swap list: no master $to"
+        }
+        $inst swapMaster $master
+    }
+    set wired_after 0
+    foreach net [[block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr wired_after
+        }
+    }
+    if {$wired_after != $wired_before} {
+        error "swaps took wires: $wired_before nets wired before, $wired_after after"
+    }
+    puts "swaps applied: [llength $swaps], nets with wires: $wired_after before and after"
+    write_db $db_out
+    file copy -force $spef_in [file rootname $db_out].spef
+    exit
+}
+
 # MODE REPORT
 if {$mode ne ""} {
     read_corners $db_out $corner
@@ -199,12 +244,128 @@ set slew_over 0
 if {$eco_mode eq "shift"} {
     set slew_over [llength [test_enable_pins_over $test_enable_slew]]
     puts "test enable pins over $test_enable_slew ps: $slew_over"
+} elseif {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
+    report_check_types -max_slew -violators > $out/slew_before.rpt
+    set file [open $out/slew_before.rpt]
+    set slew_over [regexp -all {\(VIOLATED\)} [read $file]]
+    close $file
+    puts "pins over the slew limit: $slew_over"
 }
 if {!$edits && $eco_mode ne "clocks" && $unrouted == 0 && $setup >= $setup_floor && $hold >= 0.0
         && $slew_over == 0} {
     puts "nothing to mend in $eco_mode"
     file copy -force $db_in $db_out
     file copy -force $spef_in [file rootname $db_out].spef
+    exit
+}
+
+# SWAP-ONLY ROUNDS
+# ECO_SWAP_ONLY=1 (with ECO_VT_ONLY=1) mends setup by threshold swaps alone on a routed and
+# extracted database and routes nothing. It is the incremental global route that takes the
+# wires off a swapped cell's nets: a probe on r23's ECO-stage output kept both wires of
+# place4121 through swapMaster alone and lost them at global_route -end_incremental. So this
+# session chooses the swaps and writes them to swaps.txt, and writes no database; a second
+# session (SWAP APPLICATION, ECO_SWAP_LIST) puts them onto the input database, every wire
+# stays, and the routed SPEF stays valid, since a swap changes no cell geometry. Run last,
+# after the rounds that route, the swaps are judged on the wires that go to sign-off. Cells
+# on large nets keep their flavour as in the closing rounds, since the swapped cells' nets
+# are timed on the placement estimate in this session.
+if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
+    if {$unrouted > 0} {
+        error "a swap-only round needs every net routed; $unrouted nets have no wires"
+    }
+    if {$eco_mode ni {m16 m32}} {
+        error "a swap-only round mends setup in m16 or m32, not in $eco_mode"
+    }
+    set flavour_before [dict create]
+    foreach inst [[block] getInsts] {
+        dict set flavour_before [$inst getName] [[$inst getMaster] getName]
+    }
+    set strip "_([join $vt_tags |])\$"
+    # The resizer's swaps call the global router's callbacks, which fail without its data
+    # (a segmentation fault in trial T8), so its incremental mode is opened, and never closed.
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    global_route -start_incremental
+    set_false_path -setup -to [get_pins -hierarchical */SI]
+    set kept [keep_flavours_on_large_nets $vt_keep_pins]
+    puts "cells on nets of more than $vt_keep_pins pins, flavour kept: $kept"
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+    unset_dont_touch_cells
+    lassign [corner_slack slow max] setup_after
+    lassign [corner_slack fast min] hold_after
+    # Slew last, outside the resizer (a swap of its own before repair_timing left the
+    # estimator inconsistent, EST-0104, in trial T9): the driver of a net whose loads are
+    # over the limit takes the fastest flavour of its layout (r24's final database: 52 pins of net5145, 128 pins behind a
+    # BUFx10 of the LVT flavour, at up to 349.7 ps at SS).
+    set violators $out/slew_violators.rpt
+    report_check_types -max_slew -violators > $violators
+    set file [open $violators]
+    set slew_drivers [dict create]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "slew violator $name not found"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set slew_drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    close $file
+    set faster 0
+    dict for {name inst} $slew_drivers {
+        set master [[$inst getMaster] getName]
+        set fast [regsub $strip $master "_SL"]
+        if {$fast ne $master && [[ord::get_db] findMaster $fast] ne "NULL"} {
+            $inst swapMaster [[ord::get_db] findMaster $fast]
+            incr faster
+        } else {
+            puts "slew: driver $name ($master) has no faster flavour"
+        }
+    }
+    puts "drivers of nets over the slew limit: [dict size $slew_drivers], swapped to SLVT: $faster"
+    if {[catch {report_check_types -max_slew -violators > $violators} message]} {
+        puts "slew after the slew swaps not measured in this session: $message"
+    } else {
+        set file [open $violators]
+        set slew_left [regexp -all {\(VIOLATED\)} [read $file]]
+        close $file
+        puts "pins over the slew limit after the swaps: $slew_left"
+    }
+    set swap_list {}
+    set swapped 0
+    set changed 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $flavour_before $name]} {
+            incr changed
+        } elseif {[dict get $flavour_before $name] ne $master} {
+            if {[regsub $strip [dict get $flavour_before $name] ""] eq [regsub $strip $master ""]} {
+                incr swapped
+                lappend swap_list [list $name [dict get $flavour_before $name] $master]
+            } else {
+                incr changed
+            }
+        }
+    }
+    puts "cells swapped to another threshold flavour: $swapped"
+    if {$changed > 0} {
+        error "a swap-only round changed or added $changed cells other than by threshold swaps"
+    }
+    puts [format "after the swaps: setup %.1f ps, hold %.1f ps (swapped cells' nets on the estimate)" \
+        $setup_after $hold_after]
+    set file [open $out/swaps.txt w]
+    foreach swap $swap_list {
+        puts $file $swap
+    }
+    close $file
+    puts "swap list: $out/swaps.txt"
     exit
 }
 
@@ -337,6 +498,10 @@ if {$edits} {
     set_false_path -setup -to [get_pins -hierarchical */SI]
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
+    # The setup repair may take buffers out: after r24's ECO m32 round (one buffer removed),
+    # 52 pins of net5145 (128 pins behind a BUFx10) were over the slew limit in sign-off.
+    # repair_design runs again, and the stage's full route routes what it adds. Not yet built.
+    repair_design
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 global_connect

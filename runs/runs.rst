@@ -290,3 +290,13 @@ Area is the instance count and the utilization of the core.
      - 0 (router, sign-off drc)
      - 75,621 cells after synthesis, 90,141 routed
      - ECO route from the guides ran clean; closing rounds by threshold swaps; 64.72 mW against the 75.0 mW goal with an unchanged abstract; slew over 320 ps at 42 pins of the store test-enable tree and 350.5 ps at a register-file clock pin in m16 keep 1.1 open; 4 h 48 min to the verdict (runs/r23_build.rst)
+   * - r24
+     - empty build folder, make signoff THREADS=8 DRT_THREADS=14 on a clean clone of e788279, fast-forwarded to 54d32a8 and 3744238 (eco.tcl only) during the route stage
+     - sign-off verdict (SIGNOFF FAIL: slack, electrical)
+     - final -10.4 / +9.3 / +341.4
+     - m32 -133.1
+     - final +7.8 / +7.8 / +7.3
+     - 0
+     - 0 (ECO route); closing route gave up with 266 markers
+     - 75,621 cells after synthesis
+     - first 1.1 build to its verdict in one command, 4 h 32 min; closing edits given up after DRT-1231 and 266 markers, so m32 stayed at the ECO route's -10.4 ps; slew at 52 pins of net5145 and a TIEHI net; own checks 10 of 10; 64.72 mW (runs/r24_build.rst)

@@ -22,45 +22,45 @@ gates), to bring the M32 workload under 75.0 mW at TT from release 1.0's
 86.5 mW, with function, outline, pins and every 1.0 target unchanged. It
 is not released and not tagged.
 
-Run r23 ([runs/r23_build.rst](runs/r23_build.rst)) is the first 1.1
-build to reach a final database and a sign-off verdict: `make signoff
-THREADS=8 DRT_THREADS=14` from an empty build folder on a clean clone of
-9994a7c, restarted once at the ECO stage on commit 748ef12 and
-fast-forwarded to commit 991dfa7 before its closing rounds; its sign-off
-step was started again once by hand (the record says why). Its build
-inputs are those of commit 991dfa7. It is not one uninterrupted `make
-signoff` of one commit, which the release needs.
+Run r24 ([runs/r24_build.rst](runs/r24_build.rst)) is the latest 1.1
+build: `make signoff THREADS=8 DRT_THREADS=14` from an empty build folder
+on a clean clone of e788279, fast-forwarded to 54d32a8 and then 3744238
+while its route stage ran (both change only `flow/eco.tcl`, which the
+earlier stages do not read). It ran to its verdict in one command, 4 h
+32 min, with nothing stopped or restarted; its build inputs are those of
+3744238. Its sign-off run read **SIGNOFF FAIL**: 25 checks passed; slack
+failed (m32 setup -10.4 ps at SS) and electrical failed (slew over 320 ps
+at 52 pins of `net5145` and a TIEHI net to `u_ck_mux` resets). The store
+test-enable slew of r23 is gone. All 10 own checks pass, each failing on
+its planted fault; check-clocks passes. Power 64.72 mW, as r23.
 
-What stays open for release 1.1 after r23:
+The cause of the m32 miss is the closing stage: its last round had to
+route, the incremental route stopped on DRT-1231, the full route that
+followed ended with 266 markers, and the round gave its edits up, which
+left the ECO route's -10.4 ps. The commit after r24's records makes the
+closing stage swap-only rounds with no route. On r23's final database such
+a round took m32 from +0.26 to +15.2 ps, as extracted afterwards (trial
+T8). On r24's final database the session estimated m32 at +13.5 ps and
+m16 at +13.8 ps (trial T9); that database was not extracted after the
+swaps. The ECO rounds now run `repair_design` after the setup repair, for
+the slew of `net5145`. Neither change has been through a build. The
+TIEHI net's slew is not explained.
 
-- check-clocks fails: the latest register-file clock pin arrives at
-  350.5 ps in m16 at SS, over the 350 ps limit (m32: 349.3 ps). The ECO
-  stage's full route (below) draws the clock wires again after the clock
-  round has trimmed the tree on the route stage's wires. The clock round
-  run once more on r23's closing database (trial T4) gave that pin a
-  buffer and brought the core clock to 308.2 to 345.8 ps, with 5 nets to
-  route; the closing rounds now start with that round (commit after the
-  records, not yet built).
-- m32 setup is met by +0.26 ps only. The closing m32 round's threshold
-  swap was judged with two nets on the placement estimate: the nets of
-  the cell that the m16 round had swapped lost their wires in that
-  session, and the m32 round routed them. Leaving out `global_route
-  -end_incremental` in a round with no touched net did not keep them
-  (trial T5), so the cause is not found and not fixed.
-- The `--release` run, the release notes and the tag `v1.1` wait on a
-  final database that passes every check from one clean `make signoff`.
+What stays open for release 1.1:
 
-r23's sign-off step (`signoff run signoff/xcdr.toml --record`, inside
-`make signoff`) read **SIGNOFF FAIL**: 26 checks passed and one failed,
-electrical. At SS, 42 pins of the store gates' test-enable tree are over
-the 320 ps slew limit in every mode (worst `store_se0_l2_4/A`, 355 ps).
-That net is held by case analysis in m32 and m16, where the flow's
-`repair_design` runs, and no round repaired design in shift; the ECO
-stage's shift round now does (commit after the records, not yet built).
-Own checks: 9 of 10 pass, each failing on its planted fault; check-clocks
-fails (350.5 ps, above). The views build and read back. The sign-off
-step took 58 minutes, and the stages to the final database 3 h 50 min
-with trials beside them, 4 h 48 min in all.
+- SIGNOFF PASS from one clean `make signoff`: r24 failed on m32 setup and
+  slew (above); the fixes are not yet built.
+- The `--release` run, the release notes and the tag `v1.1`.
+- Clock insertion: the ECO route moves the latest register-file pin 4 to
+  5 ps later after the clock round's trim (r23 350.5 ps in m16, over the
+  limit; r24 inside it). This is not changed, since the closing clock
+  round that corrected it needed a route.
+
+The figures in the table below are still r23's (run r23,
+[runs/r23_build.rst](runs/r23_build.rst)). r24's differ in m32 setup
+(-10.4 ps), m16 setup (+9.3 ps), hold (+7.8 / +7.8 / +7.3 ps), the slew
+items (above) and check-clocks (passes). Its `--record` figures were not
+committed: runs/signoff.csv is r23's.
 
 Figures of r23 come from its sign-off run and own checks on the final
 database (build inputs of commit 991dfa7); release 1.0's from r18b.
