@@ -118,6 +118,14 @@ if {$stop eq "global"} {
     exit
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind, whose nets run to the register files' mask and
+# data pins and to the clock mux (r24: 349.6 ps of slew at the mux's SETN and RESETN). Each
+# load gets a tie cell of its own beside it, ahead of repair, so that no tie net is buffered.
+repair_tie_fanout -separation 0 [lindex $tie_hi 0]/[lindex $tie_hi 1]
+repair_tie_fanout -separation 0 [lindex $tie_lo 0]/[lindex $tie_lo 1]
+global_connect
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 

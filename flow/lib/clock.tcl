@@ -167,17 +167,50 @@ proc clone_gate {name group_size master_name} {
 }
 
 # Move instances whose names match a pattern to a point in um; legalization
-# spreads them afterwards.
+# spreads them afterwards. A tie cell whose loads all move goes with them, so
+# that its net stays short.
 proc move_instances {patterns x y} {
     set moved 0
+    set names {}
     foreach inst [[block] getInsts] {
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 $inst setLocation [dbu $x] [dbu $y]
                 $inst setPlacementStatus PLACED
+                lappend names [$inst getName]
                 incr moved
                 break
             }
+        }
+    }
+    foreach inst [[block] getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} {
+                        lappend loads [[$other getInst] getName]
+                    }
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    lappend loads ""
+                }
+            }
+        }
+        set outside 0
+        foreach load $loads {
+            if {$load ni $names} {
+                set outside 1
+            }
+        }
+        if {[llength $loads] > 0 && !$outside} {
+            $inst setLocation [dbu $x] [dbu $y]
+            $inst setPlacementStatus PLACED
+            incr moved
         }
     }
     return $moved
