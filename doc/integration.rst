@@ -271,10 +271,10 @@ Reset and mode change
   configuration request on the line bus and is carried out in the
   ``clk_odu`` domain. It takes 25 to 26 ``clk_odu`` cycles from the write to
   the release of the ready bits. All ``ln_rx_ready`` bits are low while it
-  runs, and ``ln_tx`` may finish port words already on their way during the
-  first 8 cycles and then sends only configuration responses. The sequence
-  is given in the interface document (Sausalito-XCDR interface, Mode change
-  and restarts).
+  runs. ``ln_tx`` reads no port queue then but keeps sending configuration
+  responses, and a word it has already taken stays until the mapper takes
+  it. The sequence is given in the interface document (Sausalito-XCDR
+  interface, Mode change and restarts).
 * STATUS bit 0 gives the active mode and bit 1 a change in progress. After
   the change the block takes the calendar phase from ``cl_rx_tag`` again,
   and an M16 port at codeword alignment relocks in under 1 us. On r18's

@@ -474,8 +474,13 @@ Mode change and restarts
 
 A mode change, a core restart and a line restart run the same sequence in
 ``clk_odu``. All ``ln_rx_ready`` bits are low while it runs. ``ln_tx``
-may finish port words already on their way during the first 8 cycles and
-then sends only configuration responses.
+reads no port queue during the sequence and keeps sending configuration
+responses. Its resets leave ``ln_tx`` alone, so a word waiting on
+``ln_tx`` stays there until the mapper takes it, and the port words that
+``ln_tx`` read before the sequence (at most three with that word) follow in
+order once ``ln_tx_ready`` allows, during or after the sequence. A port
+that the change disables drops those of its words that are not yet on the
+bus.
 
 1. Hold the line interface and wait 8 cycles for words in flight.
 2. Reset the line side of both queues and, except for a line restart, the
@@ -499,12 +504,12 @@ STATUS bit 1 is set from step 1 until step 5 ends.
      - everything, both domains
      - nothing
    * - mode change, core restart
-     - core datapath, both queues, ``ln_rx`` and ``ln_tx`` state
-     - registers, counts, kept bit offsets
+     - core datapath, both queues, ``ln_rx`` state
+     - registers, counts, kept bit offsets, ``ln_tx`` state
    * - line restart
      - both queues, ``ig_gear``, ``eg_ungear`` and egress play-out,
-       ``ln_rx`` and ``ln_tx`` state
-     - lock and decoder state, registers, counts
+       ``ln_rx`` state
+     - lock and decoder state, registers, counts, ``ln_tx`` state
    * - port disable
      - that port's state and queues in both domains
      - other ports, the port's held bit offset

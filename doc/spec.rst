@@ -230,7 +230,8 @@ Ingress
     mark sits in a 128-bit flop sidecar.
 11. ``ln_tx`` (``clk_odu``) serves the non-empty queues and the response
     queue in turn. Its output registers at the east edge hold while
-    ``ln_tx_ready`` is low.
+    ``ln_tx_ready`` is low, and only ``rst_n`` clears them and its two word
+    stages.
 
 Egress
 ~~~~~~
@@ -290,11 +291,11 @@ select changes, and rises only after the mux reports ``clk_fc16``.
 
 * A reset of the core domain alone (mode change or core restart) clears
   the core datapath and the line side of both queues. ``mode_ctl`` holds
-  the line interface low throughout, so no word is taken or sent for a
-  port whose logic is in reset. Registers, counts and the kept bit offsets
-  survive.
+  the line interface low throughout, so no word is taken or read from a
+  queue for a port whose logic is in reset. Registers, counts and the kept
+  bit offsets survive.
 * A reset of the line side alone (line restart) clears both queues,
-  ``ln_rx``, ``ln_tx``, ``ig_gear``, ``eg_ungear`` and egress play-out.
+  ``ln_rx``, ``ig_gear``, ``eg_ungear`` and egress play-out.
   Lock and decoder state survive, so ingress superblocks resume at the
   next frame.
 * A port disable clears the port's state in both domains. On enable the

@@ -2,7 +2,6 @@
 module cfg (
     input  wire         clk,
     input  wire         rst,
-    input  wire         line_rst,
     input  wire         req_valid,
     // Bits 127 to 64 of a request are zero by format and not decoded.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -64,7 +63,6 @@ module cfg (
     reg  [2:0]  tail;        // first free entry
     wire [2:0]  used;
     wire        accept;
-    wire        take;
     wire        answer;
     reg  [31:0] answer_data;
     reg  [1:0]  answer_status;
@@ -74,16 +72,13 @@ module cfg (
     assign rsp_avail = head != next;
     assign accept    = req_valid && used != 3'd4;
 
-    // A response loaded by ln_tx in a cycle of its line reset is lost there, so it stays here.
-    assign take = rsp_take && rsp_avail && !line_rst;
-
     always @(posedge clk) begin
         if (rst) begin
             head <= 3'd0;
             next <= 3'd0;
             tail <= 3'd0;
         end else begin
-            if (take)
+            if (rsp_take)
                 head <= head + 3'd1;
             if (answer)
                 next <= next + 3'd1;

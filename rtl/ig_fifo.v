@@ -117,10 +117,10 @@ module ig_fifo (
         end
     endgenerate
 
+    // rsof has no reset. ln_tx keeps a landed word through the read-side reset of a
+    // change or restart, and its frame mark must stay with it.
     always @(posedge rclk) begin
-        if (rrst) begin
-            rsof <= 1'b0;
-        end else if (ren) begin
+        if (ren) begin
             rsof <= mark[mem_raddr];
         end
     end

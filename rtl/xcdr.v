@@ -317,10 +317,13 @@ module xcdr #(
     wire         rsp_avail;
     wire [127:0] rsp_data;
     wire         rsp_take;
+    wire         odu_rst;
 
+    // Only the block reset clears ln_tx. A word it has taken from a queue or from cfg
+    // stays through the line-side reset of a change or restart until the mapper takes it.
     ln_tx u_ln_tx (
         .clk        (clk_line),
-        .rst        (line_rst),
+        .rst        (odu_rst),
         .hold       (mc_hold),
         .port_en    (line_port_en),
         .igf_avail  (igf_avail),
@@ -556,12 +559,10 @@ module xcdr #(
     wire        ctrl_core_restart;
     wire        ctrl_line_restart;
     wire        mode_write;
-    wire        odu_rst;
 
     cfg u_cfg (
         .clk        (clk_line),
         .rst        (odu_rst),
-        .line_rst   (line_rst),
         .req_valid  (req_valid),
         .req_data   (req_data),
         .rsp_room   (rsp_room),
