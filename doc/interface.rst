@@ -308,11 +308,12 @@ words). ``ln_rx_ready[6:4]`` and the bits of disabled ports are high, and
 their words are dropped. All bits are low while ``rst_n`` is low, during a
 mode change or restart, and until the core has left reset.
 
-``ln_tx`` serves the non-empty port queues and the response queue in
-turn, one word each. A disabled port sends nothing. The last word of a
-frame's superblock also carries the start of the next one, so while a
-port has lost lock its open frame waits on ``ln_tx`` and continues with
-the superblocks after relock. When an ingress queue has no room for the next
+``ln_tx`` serves the non-empty port queues in turn, one word each, and
+sends a configuration response only in a cycle in which no port queue has
+a word, so requests never slow the ports. A disabled port sends nothing.
+The last word of a frame's superblock also carries the start of the next
+one, so while a port has lost lock its open frame waits on ``ln_tx`` and
+continues with the superblocks after relock. When an ingress queue has no room for the next
 superblock, the rest of that frame is dropped and counted in ``FRDROP``,
 and the port restarts at the next frame. The mapper may then see a frame
 shorter than 65 words.
@@ -466,8 +467,8 @@ Where requests meet
 * A port disabled and enabled again within 64 ``clk_odu`` cycles: the
   enable takes effect 64 cycles after the disable, so both domains have
   flushed the port.
-* ``ln_tx`` serves the queues in turn, so the order between tags is free.
-  Within one tag the order is kept.
+* Port words go onto ``ln_tx`` ahead of responses, so the order between
+  tags is free. Within one tag the order is kept.
 
 Mode change and restarts
 ------------------------

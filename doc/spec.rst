@@ -228,10 +228,10 @@ Ingress
     written on the core clock and read on ``clk_odu``. The address gives
     the tag, Gray pointers cross in two-flop synchronizers, and the frame
     mark sits in a 128-bit flop sidecar.
-11. ``ln_tx`` (``clk_odu``) serves the non-empty queues and the response
-    queue in turn. Its output registers at the east edge hold while
-    ``ln_tx_ready`` is low, and only ``rst_n`` clears them and its two word
-    stages.
+11. ``ln_tx`` (``clk_odu``) serves the non-empty queues in turn and takes
+    a response from ``cfg`` only in a cycle in which no queue has a word.
+    Its output registers at the east edge hold while ``ln_tx_ready`` is
+    low, and only ``rst_n`` clears them and its two word stages.
 
 Egress
 ~~~~~~

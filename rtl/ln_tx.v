@@ -29,44 +29,43 @@ module ln_tx (
     reg [2:0]   buffer_tag;
     reg         buffer_sof;
 
-    // ROUND ROBIN
-    // Sources 0 to 3 are the port queues and 4 the response queue. A response
-    // is loaded straight into the buffer, so it waits for both stages to empty.
-    reg  [2:0] last;
-    wire [4:0] request = {rsp_avail, igf_avail & port_en & {4{!hold}}};
-    wire [4:0] after   = {5{1'b1}} << (last + 3'd1);
-    wire [4:0] ahead   = request & after;
-    wire [4:0] pool    = (ahead != 5'd0) ? ahead : request;
-    wire       pick_valid = (request != 5'd0);
-    reg  [2:0] pick;
+    // ARBITRATION
+    // The port queues take turns and go ahead of the response queue. A response is
+    // loaded straight into the buffer, so it goes when the buffer is free and no port
+    // asks, and may pass a port word that waits in the landing stage.
+    reg  [1:0] last;
+    wire [3:0] request    = igf_avail & port_en & {4{!hold}};
+    wire [3:0] after      = 4'b1110 << last;
+    wire [3:0] ahead      = request & after;
+    wire [3:0] pool       = (ahead != 4'd0) ? ahead : request;
+    wire       port_valid = (request != 4'd0);
+    reg  [1:0] pick;
 
     always @(*) begin
         casez (pool)
-            5'b????1: pick = 3'd0;
-            5'b???10: pick = 3'd1;
-            5'b??100: pick = 3'd2;
-            5'b?1000: pick = 3'd3;
-            default:  pick = 3'd4;
+            4'b???1: pick = 2'd0;
+            4'b??10: pick = 2'd1;
+            4'b?100: pick = 2'd2;
+            default: pick = 2'd3;
         endcase
     end
 
     // Words of a port that has been disabled are dropped here. The output
     // registers cannot drop theirs, because the bus holds a word until taken.
-    wire buffer_live     = buffer_valid && (buffer_tag[2] || port_en[buffer_tag[1:0]]);
+    wire buffer_live  = buffer_valid && (buffer_tag[2] || port_en[buffer_tag[1:0]]);
     wire land_live    = land_valid && port_en[land_port];
     wire stages_full  = buffer_live && land_live;
-    wire stages_empty = !buffer_live && !land_live;
-    wire issue_port   = pick_valid && (pick != 3'd4) && !stages_full;
-    wire issue_rsp    = pick_valid && (pick == 3'd4) && stages_empty;
+    wire issue_port   = port_valid && !stages_full;
+    wire issue_rsp    = rsp_avail && !port_valid && !buffer_live;
 
     assign igf_ren   = issue_port;
-    assign igf_rport = pick[1:0];
+    assign igf_rport = pick;
     assign rsp_take  = issue_rsp;
 
     always @(posedge clk) begin
         if (rst) begin
-            last <= 3'd4;
-        end else if (issue_port || issue_rsp) begin
+            last <= 2'd3;
+        end else if (issue_port) begin
             last <= pick;
         end
     end
@@ -78,18 +77,18 @@ module ln_tx (
 
     always @(posedge clk) begin
         if (rst) begin
-            land_valid <= 1'b0;
-            buffer_valid  <= 1'b0;
+            land_valid   <= 1'b0;
+            buffer_valid <= 1'b0;
         end else begin
-            land_valid <= issue_port || (land_live && buffer_live && !advance);
-            buffer_valid  <= issue_rsp || (buffer_live && land_live) ||
-                          ((buffer_live || land_live) && !advance);
+            land_valid   <= issue_port || (land_live && !advance && (buffer_live || issue_rsp));
+            buffer_valid <= issue_rsp || (buffer_live && land_live) ||
+                            ((buffer_live || land_live) && !advance);
         end
     end
 
     always @(posedge clk) begin
         if (issue_port) begin
-            land_port <= pick[1:0];
+            land_port <= pick;
         end
     end
 
