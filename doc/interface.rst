@@ -308,11 +308,12 @@ words). ``ln_rx_ready[6:4]`` and the bits of disabled ports are high, and
 their words are dropped. All bits are low while ``rst_n`` is low, during a
 mode change or restart, and until the core has left reset.
 
-``ln_tx`` serves the non-empty port queues and the response queue in
-turn, one word each. A disabled port sends nothing. The last word of a
-frame's superblock also carries the start of the next one, so while a
-port has lost lock its open frame waits on ``ln_tx`` and continues with
-the superblocks after relock. When an ingress queue has no room for the next
+``ln_tx`` serves the non-empty port queues in turn, one word each, and
+sends a configuration response only in a cycle in which no port queue has
+a word, so requests never slow the ports. A disabled port sends nothing.
+The last word of a frame's superblock also carries the start of the next
+one, so while a port has lost lock its open frame waits on ``ln_tx`` and
+continues with the superblocks after relock. When an ingress queue has no room for the next
 superblock, the rest of that frame is dropped and counted in ``FRDROP``,
 and the port restarts at the next frame. The mapper may then see a frame
 shorter than 65 words.
@@ -466,16 +467,21 @@ Where requests meet
 * A port disabled and enabled again within 64 ``clk_odu`` cycles: the
   enable takes effect 64 cycles after the disable, so both domains have
   flushed the port.
-* ``ln_tx`` serves the queues in turn, so the order between tags is free.
-  Within one tag the order is kept.
+* Port words go onto ``ln_tx`` ahead of responses, so the order between
+  tags is free. Within one tag the order is kept.
 
 Mode change and restarts
 ------------------------
 
 A mode change, a core restart and a line restart run the same sequence in
 ``clk_odu``. All ``ln_rx_ready`` bits are low while it runs. ``ln_tx``
-may finish port words already on their way during the first 8 cycles and
-then sends only configuration responses.
+reads no port queue during the sequence and keeps sending configuration
+responses. Its resets leave ``ln_tx`` alone, so a word waiting on
+``ln_tx`` stays there until the mapper takes it, and the port words that
+``ln_tx`` read before the sequence (at most three with that word) follow in
+order once ``ln_tx_ready`` allows, during or after the sequence. A port
+that the change disables drops those of its words that are not yet on the
+bus.
 
 1. Hold the line interface and wait 8 cycles for words in flight.
 2. Reset the line side of both queues and, except for a line restart, the
@@ -499,12 +505,12 @@ STATUS bit 1 is set from step 1 until step 5 ends.
      - everything, both domains
      - nothing
    * - mode change, core restart
-     - core datapath, both queues, ``ln_rx`` and ``ln_tx`` state
-     - registers, counts, kept bit offsets
+     - core datapath, both queues, ``ln_rx`` state
+     - registers, counts, kept bit offsets, ``ln_tx`` state
    * - line restart
      - both queues, ``ig_gear``, ``eg_ungear`` and egress play-out,
-       ``ln_rx`` and ``ln_tx`` state
-     - lock and decoder state, registers, counts
+       ``ln_rx`` state
+     - lock and decoder state, registers, counts, ``ln_tx`` state
    * - port disable
      - that port's state and queues in both domains
      - other ports, the port's held bit offset
