@@ -42,31 +42,107 @@ module ig_corr (
     end
 
     // READ SCHEDULE
+    // A realign can take a slot from a port, so a codeword may be trapped before the read-out of
+    // the previous one ends. It then waits in queued_* and starts when that read-out ends.
     reg [3:0]  active;
     reg [3:0]  half;
     reg [3:0]  first;
     reg [4:0]  index [0:3];
     reg [30:0] carry [0:3];        // last 31 bits of the previous corrected word
+    reg [3:0]  hold;               // read-out corrects with the kept results
+    reg [3:0]  queued;
+    reg [3:0]  queued_half;
+    reg [3:0]  queued_first;
 
     assign rd_en   = active[slot];
     assign rd_port = slot;
     assign rd_addr = {half[slot], index[slot]};
+
+    reg [3:0] reading;
+    reg [3:0] free;                // no read-out left after this cycle
+    integer p;
+
+    always @* begin
+        for (p = 0; p < 4; p = p + 1) begin
+            reading[p] = rd_en & (slot == p[1:0]);
+            free[p]    = ~active[p] | (reading[p] & (index[p] == 5'd31));
+        end
+    end
+
+    wire [3:0] start_new    = trap_start & free & ~queued;
+    wire [3:0] start_queued = free & queued;
+    wire [3:0] enqueue      = trap_start & ~start_new;
 
     integer q;
     always @(posedge clk) begin
         for (q = 0; q < 4; q = q + 1) begin
             if (rst | ~port_en[q]) begin
                 active[q] <= 1'b0;
-            end else if (trap_start[q]) begin
-                active[q] <= 1'b1;
-                half[q]   <= cw_half[q];
-                first[q]  <= cw_first[q];
-                index[q]  <= 5'd0;
-            end else if (rd_en & (slot == q[1:0])) begin
-                index[q] <= index[q] + 5'd1;
-                if (index[q] == 5'd31) begin
-                    active[q] <= 1'b0;
+                queued[q] <= 1'b0;
+            end else begin
+                if (start_new[q]) begin
+                    active[q] <= 1'b1;
+                    half[q]   <= cw_half[q];
+                    first[q]  <= cw_first[q];
+                    index[q]  <= 5'd0;
+                end else if (start_queued[q]) begin
+                    active[q] <= 1'b1;
+                    half[q]   <= queued_half[q];
+                    first[q]  <= queued_first[q];
+                    index[q]  <= 5'd0;
+                end else if (reading[q]) begin
+                    index[q] <= index[q] + 5'd1;
+                    if (index[q] == 5'd31) begin
+                        active[q] <= 1'b0;
+                    end
                 end
+
+                if (enqueue[q]) begin
+                    queued[q] <= 1'b1;
+                end else if (start_queued[q]) begin
+                    queued[q] <= 1'b0;
+                end
+            end
+
+            if (enqueue[q]) begin
+                hold[q]         <= 1'b1;
+                queued_half[q]  <= cw_half[q];
+                queued_first[q] <= cw_first[q];
+            end else if (start_new[q] | start_queued[q]) begin
+                hold[q] <= 1'b0;
+            end
+        end
+    end
+
+    // QUEUE CHECK
+    // A waiting codeword starts within 17 words of its port after its own last word, as many as
+    // arrive during the longest trap search, so one place is enough.
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert ((trap_start & queued & ~free) == 4'd0);
+        end
+    end
+
+    // KEPT RESULTS
+    // The trapper's results move on two cycles after its next start, so a read-out that runs
+    // past that start corrects with a copy taken in the cycle before.
+    reg  [3:0]  grab;
+    reg  [3:0]  kept_corr;
+    reg  [3:0]  kept_unc;
+    reg  [19:0] kept_word;
+    reg  [27:0] kept_bit;
+    reg  [43:0] kept_pattern;
+
+    integer k;
+    always @(posedge clk) begin
+        grab <= enqueue;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (grab[k]) begin
+                kept_corr[k]             <= res_corr[k];
+                kept_unc[k]              <= res_unc[k];
+                kept_word[5*k +: 5]      <= res_word[5*k +: 5];
+                kept_bit[7*k +: 7]       <= res_bit[7*k +: 7];
+                kept_pattern[11*k +: 11] <= res_pattern[11*k +: 11];
             end
         end
     end
@@ -75,6 +151,7 @@ module ig_corr (
     reg [1:0] read_port;
     reg [4:0] read_index;
     reg       read_first;
+    reg       read_hold;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -86,14 +163,20 @@ module ig_corr (
         read_port  <= slot;
         read_index <= index[slot];
         read_first <= first[slot] & (index[slot] == 5'd0);
+        read_hold  <= hold[slot];
     end
 
     // CORRECTION
-    wire        corrected     = res_corr[read_port];
-    wire        uncorrectable = res_unc[read_port];
-    wire [4:0]  burst_word    = res_word[5*read_port +: 5];
-    wire [6:0]  burst_bit     = res_bit[7*read_port +: 7];
-    wire [10:0] pattern       = res_pattern[11*read_port +: 11];
+    wire [3:0]  use_corr      = read_hold ? kept_corr : res_corr;
+    wire [3:0]  use_unc       = read_hold ? kept_unc : res_unc;
+    wire [19:0] use_word      = read_hold ? kept_word : res_word;
+    wire [27:0] use_bit       = read_hold ? kept_bit : res_bit;
+    wire [43:0] use_pattern   = read_hold ? kept_pattern : res_pattern;
+    wire        corrected     = use_corr[read_port];
+    wire        uncorrectable = use_unc[read_port];
+    wire [4:0]  burst_word    = use_word[5*read_port +: 5];
+    wire [6:0]  burst_bit     = use_bit[7*read_port +: 7];
+    wire [10:0] pattern       = use_pattern[11*read_port +: 11];
 
     // Burst bit j, line bit t0+j, is pattern bit 10-j.
     reg [10:0] burst;
