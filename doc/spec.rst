@@ -211,7 +211,13 @@ Ingress
    uncorrectable after ``2112 / TRAP_PAR`` cycles.
 6. ``ig_corr`` reads the codeword back one word per port slot, applies the
    burst (at most two words), drops the parity and restores 66b blocks. The
-   blocks of an uncorrectable codeword get sync header 00.
+   blocks of an uncorrectable codeword get sync header 00. A realign can
+   take a slot from a port, so a codeword may be trapped before the read-out
+   of the previous one has ended. It then waits and starts in the port's
+   next slot after that read-out, which corrects with a copy of its trapper
+   results. A read-out still starts within 17 port words of its codeword's
+   last word (as many as arrive during the search at TRAP_PAR 32), so its
+   ring half is not rewritten before it is read.
 7. ``ig_dscr`` descrambles with 1 + x^39 + x^58 and a 58-bit history per
    port, over the 64-bit payload in M16 and the 256-bit payload of a 257b
    block in M32.
