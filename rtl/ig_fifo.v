@@ -60,12 +60,14 @@ module ig_fifo (
             wire [5:0] gray      = head_gray_sync[6*p +: 6];
             wire [5:0] binary    = {^gray[5:5], ^gray[5:4], ^gray[5:3], ^gray[5:2], ^gray[5:1], ^gray[5:0]};
 
+            // room resets to the value of an empty queue, because ig_gear may hand over a
+            // superblock in the first cycle after any reset of this side.
             always @(posedge wclk) begin
                 if (wrst || !wport_en[p]) begin
                     tail[6*p +: 6]      <= 6'd0;
                     tail_gray[6*p +: 6] <= 6'd0;
                     head_seen[6*p +: 6] <= 6'd0;
-                    room[p]             <= 1'b0;
+                    room[p]             <= 1'b1;
                 end else begin
                     if (mem_wen && wcommit && (wport == p)) begin
                         tail[6*p +: 6]      <= tail_next;
