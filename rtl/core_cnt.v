@@ -3,6 +3,7 @@ module core_cnt (
     input  wire        clk,
     input  wire        clk_free,
     input  wire        por,
+    input  wire        mode_m32,
     input  wire [3:0]  ev_corr,
     input  wire [3:0]  ev_uncorr,
     input  wire [3:0]  ev_underrun,
@@ -62,10 +63,14 @@ module core_cnt (
     end
 
     // COUNTS
+    // The Fire events are taken only in M16. Their registers sit behind the Fire gate, so in
+    // M32 they hold their last value while this clock runs on.
     wire [COUNTS-1:0] events;
     wire [31:0]       picked [0:COUNTS-1];
+    wire [3:0]        fire_corr   = ev_corr & {4{!mode_m32}};
+    wire [3:0]        fire_uncorr = ev_uncorr & {4{!mode_m32}};
 
-    assign events = {ev_realign, ev_frdrop, ev_underrun, ev_uncorr, ev_corr};
+    assign events = {ev_realign, ev_frdrop, ev_underrun, fire_uncorr, fire_corr};
 
     genvar index;
     generate

@@ -541,6 +541,7 @@ module xcdr #(
         .clk        (clk_core),
         .clk_free   (clk_core_free),
         .por        (core_por),
+        .mode_m32   (mode_m32),
         .ev_corr    (ev_corr),
         .ev_uncorr  (ev_uncorr),
         .ev_underrun(ev_underrun),
