@@ -283,10 +283,14 @@ included, sees reset edges. After reset ``mode_ctl`` changes to M32 by the
 normal sequence. The ``ck_mux`` flops are not scanned, because they run on
 the raw client clocks.
 
-A mode change takes 25 to 26 ``clk_odu`` cycles from the write to the
-release of the ready bits, and a restart 21. The Fire gate enable falls one
-cycle after the hold starts when leaving M16, seven cycles before the mux
-select changes, and rises only after the mux reports ``clk_fc16``.
+From the ``clk_odu`` edge at which the write is taken on ``ln_rx`` to the
+edge at which the ready bits rise, a change to M32 takes 42 to 44
+``clk_odu`` cycles, a change to M16 30 to 31 and a restart 24 to 25. When
+leaving M16 the core reset is asserted while the mux is still on
+``clk_fc16`` and the Fire gate is open, so the Fire units are reset too.
+The Fire gate enable falls once the core reports the reset, and the mux
+select changes eight cycles later. The enable rises only after the mux
+reports ``clk_fc16``. ``core_cnt`` takes the Fire events only in M16.
 
 * A reset of the core domain alone (mode change or core restart) clears
   the core datapath and the line side of both queues. ``mode_ctl`` holds

@@ -31,6 +31,7 @@ module mode_ctl (
     localparam SWITCH  = 3'd2;
     localparam RESET   = 3'd3;
     localparam RELEASE = 3'd4;
+    localparam CLOSE   = 3'd5;
 
     // SYNCHRONIZERS
     wire on16_sync;
@@ -120,23 +121,41 @@ module mode_ctl (
             core_seq   <= mode_want || core_want;
         end else begin
             case (state)
-                // Words in flight settle while the line interface is held. The Fire gate
-                // closes here, well before the mux can pass a clk_fc32 edge.
+                // Words in flight settle while the line interface is held.
                 DRAIN: begin
-                    if (change && target_m32)
-                        mc_fire_on <= 1'b0;
                     wait_count <= wait_count + 3'd1;
                     if (wait_count == 3'd7) begin
                         queue_rst   <= 1'b1;
                         mc_line_rst <= 1'b1;
                         mc_core_rst <= core_seq;
                         wait_count  <= 3'd0;
-                        if (change) begin
+                        if (change && target_m32) begin
+                            state       <= CLOSE;
+                        end else if (change) begin
                             mux_sel_m32 <= target_m32;
                             mc_mode_m32 <= target_m32;
                             state       <= SWITCH;
                         end else begin
                             state       <= RESET;
+                        end
+                    end
+                end
+
+                // Leaving M16, the core reset must reach the Fire units before their gate
+                // closes, or their outputs hold the last edge's value through M32. The gate
+                // closes once the core reports the reset, and the mux moves 8 cycles later,
+                // after the gate enable has fallen on clk_fc16 edges.
+                CLOSE: begin
+                    if (mc_fire_on) begin
+                        if (!rel_sync)
+                            mc_fire_on <= 1'b0;
+                    end else begin
+                        wait_count <= wait_count + 3'd1;
+                        if (wait_count == 3'd7) begin
+                            mux_sel_m32 <= 1'b1;
+                            mc_mode_m32 <= 1'b1;
+                            wait_count  <= 3'd0;
+                            state       <= SWITCH;
                         end
                     end
                 end
