@@ -181,8 +181,15 @@ module xcdr_tb;
     bit [31:0] data;
   } request_t;
 
+  typedef struct {
+    request_t  request;
+    bit [7:0]  after;                                  // request that must be taken first
+    int        delay;                                  // cycles from that take
+  } chase_t;
+
   request_t    request_queue[$];
   request_t    pending[$];
+  chase_t      chases[$];
   bit [127:0]  responses [256];
   bit          answered [256];
   bit          request_taken [256];
@@ -207,6 +214,10 @@ module xcdr_tb;
   bit          tx_last_ready = 0;
   bit [132:0]  tx_last_word = 0;
   longint      tx_shown_cycle = 0;                     // first cycle of the word on ln_tx
+  bit          tx_held = 0;                            // the mapper holds ln_tx_ready low
+  bit [7:0]    tx_held_after = 0;                      // until this request is taken
+  longint      tx_held_cycles = 0;                     // and this many cycles more
+  int          late_words = 0;                         // port words kept on ln_tx into the hold
 
   bit          hold_window = 0;                        // a change or restart is expected
   bit          hold_seen = 0;                          // every ready bit has fallen
@@ -215,6 +226,11 @@ module xcdr_tb;
   longint      rise_ps = 0;
   int          reset_cycles = 0;
   bit [7:0]    ready_low_seen = 0;
+  bit          held_next = 0;                          // next trigger goes with ln_tx_ready held low
+  bit          race_next = 0;                          // next trigger is chased by a count read
+  bit [7:0]    held_reads[$];
+  bit [7:0]    race_reads[$];
+  int          races_early = 0;                        // count reads taken before the ready bits fell
 
   bit [3:0]    expect_sof = 0;
   longint      drops_expected = 0;
@@ -315,13 +331,20 @@ module xcdr_tb;
   function automatic void line_transmit();
     bit ready_now;
     bit [132:0] word = {ln_tx_valid, ln_tx_sof, ln_tx_tag, ln_tx_data};
-    if (judge && tx_last_valid && !tx_last_ready && word != tx_last_word)
-      fail("ln_tx changed while ln_tx_ready was low");
+    if (tx_last_valid && !tx_last_ready && word != tx_last_word)
+      fail($sformatf("ln_tx changed while ln_tx_ready was low: valid %0d tag %0d sof %0d data %032h, was tag %0d sof %0d data %032h",
+                     ln_tx_valid, ln_tx_tag, ln_tx_sof, ln_tx_data, tx_last_word[130:128], tx_last_word[131], tx_last_word[127:0]));
     case (tx_ready_mode)
       0: ready_now = 1;
       1: ready_now = $urandom_range(99) < tx_ready_percent;
       default: ready_now = 0;
     endcase
+    if (tx_held && request_taken[tx_held_after] && odu_cycle >= request_cycle[tx_held_after] + tx_held_cycles) tx_held = 0;
+    if (tx_held) ready_now = 0;
+
+    // The output register and the stage behind it may keep port words
+    // across the hold while the mapper is not ready.
+    if (hold_seen && odu_cycle == hold_cycle + 8) late_words = ln_tx_valid && !ready_now ? 2 : 0;
     ln_tx_ready <= ready_now;
     if (!tx_last_valid || tx_last_ready) tx_shown_cycle = odu_cycle;
     tx_last_valid = ln_tx_valid;
@@ -334,8 +357,10 @@ module xcdr_tb;
   function automatic void transmit_word(bit [127:0] data, bit [2:0] tag, bit sof, longint leave_ps);
     // Words already in flight may leave in the 8 cycles that the sequence
     // waits before its resets; a word shown in time may then wait on ready.
-    if (tag != 7 && hold_seen && tx_shown_cycle > hold_cycle + 8)
-      fail($sformatf("port %0d word on ln_tx while a change or restart holds the line", tag));
+    if (tag != 7 && hold_seen && tx_shown_cycle > hold_cycle + 8) begin
+      if (late_words == 0) fail($sformatf("port %0d word on ln_tx while a change or restart holds the line", tag));
+      late_words--;
+    end
     if (tag == 7) response_word(data, sof);
     else if (tag < 4) frame_word(tag, data, sof, leave_ps);
     else fail($sformatf("ln_tx word with unused tag %0d", tag));
@@ -354,6 +379,8 @@ module xcdr_tb;
     if (data[7:0] != opcode || data[15:8] != request.number || data[31:16] != request.address || data[127:72] != 0)
       fail($sformatf("response %032h does not answer request %02h number %02h address %04h",
                      data, request.opcode, request.number, request.address));
+    if (request.opcode == OP_READ && request.address == REG_ID && data[71:32] != 40'h00_5843_4452)
+      fail($sformatf("read of ID number %02h answered %032h", request.number, data));
     responses[request.number] = data;
     answered[request.number] = 1;
   endfunction
@@ -434,6 +461,13 @@ module xcdr_tb;
       rise_ps = now_ps() - longint'(odu_ps / 2.0);
     end
     for (int p = 0; p < 4; p++) if (mapper_on[p]) pace_acc[p] += pace_inc[p];
+
+    for (int n = chases.size() - 1; n >= 0; n--) begin
+      if (request_taken[chases[n].after] && odu_cycle >= request_cycle[chases[n].after] + chases[n].delay) begin
+        request_queue.push_front(chases[n].request);
+        chases.delete(n);
+      end
+    end
 
     if (request_queue.size() > 0 && ready[7]) kind = 1;
     else if (raw_data.size() > 0 && ready[raw_tag[0]]) kind = 2;
@@ -639,17 +673,37 @@ module xcdr_tb;
   endtask
 
   // CONFIGURATION ACCESS
-  task automatic config_send(bit [7:0] opcode, bit [15:0] address, bit [31:0] data, output bit [7:0] number);
+  function automatic request_t make_request(bit [7:0] opcode, bit [15:0] address, bit [31:0] data);
     request_t request;
-    number = next_number;
-    next_number++;
-    answered[number] = 0;
-    request_taken[number] = 0;
     request.opcode = opcode;
-    request.number = number;
+    request.number = next_number;
     request.address = address;
     request.data = data;
+    answered[next_number] = 0;
+    request_taken[next_number] = 0;
+    next_number++;
+    return request;
+  endfunction
+
+  function automatic bit [7:0] new_request(bit [7:0] opcode, bit [15:0] address, bit [31:0] data);
+    request_t request = make_request(opcode, address, data);
     request_queue.push_back(request);
+    return request.number;
+  endfunction
+
+  task automatic config_send(bit [7:0] opcode, bit [15:0] address, bit [31:0] data, output bit [7:0] number);
+    number = new_request(opcode, address, data);
+  endtask
+
+  // Sends a request a given number of cycles after another one is taken.
+  task automatic config_chase(bit [7:0] opcode, bit [15:0] address, bit [31:0] data, bit [7:0] after, int delay,
+                              output bit [7:0] number);
+    chase_t chase;
+    chase.request = make_request(opcode, address, data);
+    chase.after = after;
+    chase.delay = delay;
+    chases.push_back(chase);
+    number = chase.request.number;
   endtask
 
   task automatic config_wait(bit [7:0] number, output bit [127:0] response);
@@ -854,6 +908,44 @@ module xcdr_tb;
   endfunction
 
   // CHANGES AND RESTARTS
+  // The write that starts a change or restart. With held_next the mapper
+  // holds ln_tx_ready low, a read of ID is taken and the write follows 3 to
+  // 6 cycles later, while the read's response waits on ln_tx. With
+  // race_next a count read follows the write 2 to 4 cycles later, before
+  // the ready bits fall.
+  task automatic send_trigger(bit [15:0] address, bit [31:0] value, output bit [7:0] number);
+    bit [7:0] probe;
+    if (held_next) begin
+      held_next = 0;
+      tx_held = 1;
+      tx_held_cycles = $urandom_range(60, 30);
+      wait_odu($urandom_range(4, 1));
+      config_send(OP_READ, REG_ID, 0, probe);
+      tx_held_after = probe;
+      held_reads.push_back(probe);
+      config_chase(OP_WRITE, address, value, probe, $urandom_range(6, 3), number);
+    end else begin
+      config_send(OP_WRITE, address, value, number);
+    end
+    if (race_next) begin
+      race_next = 0;
+      config_chase(OP_READ, REG_CORR + 16'($urandom_range(16)), 0, number, $urandom_range(4, 2), probe);
+      race_reads.push_back(probe);
+    end
+  endtask
+
+  // Every request taken around the trigger is answered.
+  task automatic settle_side_reads();
+    bit [127:0] response;
+    while (held_reads.size() > 0) config_wait(held_reads.pop_front(), response);
+    while (race_reads.size() > 0) begin
+      bit [7:0] number = race_reads.pop_front();
+      config_wait(number, response);
+      if (response[71:64] != 0) fail($sformatf("count read %04h answered status %0d", response[31:16], response[71:64]));
+      if (request_cycle[number] < hold_cycle) races_early++;
+    end
+  endtask
+
   // Common frame of a mode change, core restart and line restart: the
   // trigger is written, every ready bit must fall and then rise again.
   task automatic hold_begin(bit [7:0] number);
@@ -888,7 +980,7 @@ module xcdr_tb;
     bit [7:0] number;
     bit [127:0] response;
     bit [31:0] value = {24'h0, enables, 3'b000, m32};
-    config_send(OP_WRITE, REG_MODE, value, number);
+    send_trigger(REG_MODE, value, number);
     hold_begin(number);
     set_client_strict(0);
     forget_tx_calendar();
@@ -921,6 +1013,7 @@ module xcdr_tb;
     config_wait(number, response);
     if (response[71:64] != 0 || response[63:32] != value)
       fail($sformatf("MODE write answered status %0d value %08h", response[71:64], response[63:32]));
+    settle_side_reads();
     wait_ns(300.0);
     set_client_strict(1);
     ready_rules = 1;
@@ -932,7 +1025,7 @@ module xcdr_tb;
     bit [7:0] number;
     bit [7:0] probe;
     bit [127:0] response;
-    config_send(OP_WRITE, REG_CTRL, 32'h1, number);
+    send_trigger(REG_CTRL, 32'h1, number);
     hold_begin(number);
     set_client_strict(0);
     forget_tx_calendar();
@@ -957,6 +1050,7 @@ module xcdr_tb;
     config_wait(number, response);
     if (response[71:64] != 0 || response[63:32] != 0)
       fail($sformatf("CTRL write answered status %0d value %08h", response[71:64], response[63:32]));
+    settle_side_reads();
     config_wait(probe, response);
     if (request_cycle[probe] != rise_cycle)
       fail($sformatf("request waiting on ln_rx taken %0d cycles after the ready bits rose", request_cycle[probe] - rise_cycle));
@@ -972,7 +1066,7 @@ module xcdr_tb;
   task automatic line_restart(bit m32, bit [3:0] enables, output longint end_ps);
     bit [7:0] number;
     bit [127:0] response;
-    config_send(OP_WRITE, REG_CTRL, 32'h2, number);
+    send_trigger(REG_CTRL, 32'h2, number);
     hold_begin(number);
     count_holds = restart_holds;
     for (int p = 0; p < 4; p++) if (enables[p]) ingress[p].start_hunt(0, 0);
@@ -994,6 +1088,7 @@ module xcdr_tb;
     config_wait(number, response);
     if (response[71:64] != 0 || response[63:32] != 0)
       fail($sformatf("CTRL write answered status %0d value %08h", response[71:64], response[63:32]));
+    settle_side_reads();
     wait_odu(4);
     if (enables != 0) begin
       longint first = -1;
@@ -1305,6 +1400,19 @@ module xcdr_tb;
     check_resume(4'b0011, end_ps, 2.0, "the change to M16 with two ports");
     wait_ns(300.0);
     register_expect(REG_STATUS, 32'h0000_0030);
+
+    // the mapper holds ln_tx with words waiting as each change or restart starts
+    held_next = 1;
+    mode_change(1, 4'b0011, aligned, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the change to M32 with ln_tx held");
+    held_next = 1;
+    core_restart(1, 4'b0011, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the core restart with ln_tx held");
+    held_next = 1;
+    line_restart(1, 4'b0011, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the line restart with ln_tx held");
+    wait_ns(300.0);
+    register_expect(REG_STATUS, 32'h0000_0031);
   endtask
 
   task automatic run_line_flow();
@@ -1382,6 +1490,7 @@ module xcdr_tb;
     end
     count_expect(REG_UNDERRUN, 0, "UNDERRUN0");
     count_expect(REG_UNDERRUN + 1, 0, "UNDERRUN1");
+
   endtask
 
   task automatic run_underrun();
@@ -1593,6 +1702,7 @@ module xcdr_tb;
     $display("LNHOLD %0d across the line restart, a port word held in %0d cycles", held, holds_expected);
     if (held + 8 > holds_expected)
       fail($sformatf("LNHOLD reads %0d after %0d held cycles, so it counted cycles with the line side in reset", held, holds_expected));
+
   endtask
 
   task automatic run_standby();
@@ -1820,6 +1930,27 @@ module xcdr_tb;
     for (int n = 0; n < 3; n++) raw_send(3'(4 + n), 1'(n), 5500);
     wait_line_idle();
     count_expect(REG_LNDROP, drops_expected, "LNDROP after a long run of unused tags");
+
+    // requests around the start of a change or restart
+    begin
+      int offsets [4] = '{0, 0, 0, 0};
+      bit m32 = 1;
+      races_early = 0;
+      for (int n = 0; n < 24; n++) begin
+        if (n < 9) held_next = 1;
+        else race_next = 1;
+        case (n % 3)
+          0: core_restart(m32, 4'b0000, end_ps);
+          1: line_restart(m32, 4'b0000, end_ps);
+          default: begin
+            m32 = !m32;
+            mode_change(m32, 4'b0000, offsets, end_ps);
+          end
+        endcase
+        register_expect(REG_STATUS, {31'h0, m32});
+      end
+      $display("%0d of 15 count reads taken before the ready bits fell", races_early);
+    end
   endtask
 
   // MAIN
