@@ -195,6 +195,8 @@ module xcdr_tb;
   bit          request_taken [256];
   longint      request_cycle [256];
   bit [7:0]    next_number = 0;
+  bit          flood = 0;                              // a read of ID whenever ln_rx_ready[7] is high
+  longint      flood_taken = 0;
 
   bit [127:0]  raw_data[$];
   bit [2:0]    raw_tag[$];
@@ -469,9 +471,21 @@ module xcdr_tb;
       end
     end
 
-    if (request_queue.size() > 0 && ready[7]) kind = 1;
-    else if (raw_data.size() > 0 && ready[raw_tag[0]]) kind = 2;
-    else begin
+    // A request flood leaves the bus to the egress words that are due.
+    if (flood) begin
+      if (request_queue.size() == 0) void'(new_request(OP_READ, REG_ID, 0));
+      for (int i = 0; i < 4 && kind == 0; i++) begin
+        port = (next_port + i) % 4;
+        if (port_can(port) && ready[port]) begin
+          kind = 3;
+          next_port = port + 1;
+        end
+      end
+    end
+
+    if (kind == 0 && request_queue.size() > 0 && ready[7]) kind = 1;
+    else if (kind == 0 && raw_data.size() > 0 && ready[raw_tag[0]]) kind = 2;
+    else if (kind == 0) begin
       for (int i = 0; i < 4; i++) begin
         port = (next_port + i) % 4;
         if (port_can(port) && ready[port]) begin
@@ -531,6 +545,7 @@ module xcdr_tb;
       1: begin
         request_taken[request_queue[0].number] = 1;
         request_cycle[request_queue[0].number] = odu_cycle;
+        if (flood) flood_taken++;
         pending.push_back(request_queue.pop_front());
       end
       2: begin
@@ -1417,6 +1432,7 @@ module xcdr_tb;
 
   task automatic run_line_flow();
     int offsets [4] = '{0, 0, 0, 0};
+    longint end_ps;
     bit [7:0] numbers [$];
     bit [7:0] number;
     bit [127:0] response;
@@ -1491,6 +1507,44 @@ module xcdr_tb;
     count_expect(REG_UNDERRUN, 0, "UNDERRUN0");
     count_expect(REG_UNDERRUN + 1, 0, "UNDERRUN1");
 
+    // a steady stream of requests beside full traffic, M32 and then M16
+    request_flood(4'b0011, "M32");
+    mode_change(0, 4'hF, offsets, end_ps);
+    wait_sync(4'hF, 3.0, "the change to M16");
+    wait_ns(300.0);
+    check_quiet_counts(4'hF);
+    request_flood(4'hF, "M16");
+  endtask
+
+  // The rate is taken over whole frames, as in the workload, and may miss
+  // 106.25 by one clk_odu cycle at either end of each port's span.
+  task automatic request_flood(bit [3:0] ports, string mode);
+    real rate = 0.0;
+    real tolerance = 0.0;
+    real port_rate;
+    longint span;
+    int frames;
+    for (int p = 0; p < 4; p++) sof_times[p].delete();
+    measure_on = 1;
+    flood = 1;
+    flood_taken = 0;
+    wait_ns(20000.0);
+    flood = 0;
+    measure_on = 0;
+    wait_line_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (!ports[p]) continue;
+      frames = (sof_times[p].size() - 1) / 17 * 17;
+      if (frames < 17) fail($sformatf("port %0d: only %0d frames on ln_tx in 20 us of requests", p, sof_times[p].size()));
+      span = sof_times[p][frames] - sof_times[p][0];
+      port_rate = 16.0e6 * frames / span;
+      rate += port_rate;
+      tolerance += port_rate * 2.0 * odu_ps / span;
+    end
+    $display("%s: %0d requests answered in 20 us, ingress %0.3f superblocks per us", mode, flood_taken, rate);
+    if (rate < 106.25 - tolerance)
+      fail($sformatf("%s ingress carried %0.3f superblocks per us beside a steady stream of requests", mode, rate));
+    check_quiet_counts(ports);
   endtask
 
   task automatic run_underrun();
@@ -1958,6 +2012,7 @@ module xcdr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "m16_lock") watchdog_us = 75.0;
     if (test_name == "config") watchdog_us = 60.0;
+    if (test_name == "line_flow") watchdog_us = 70.0;
     wait_ns(1.0);
     case (test_name)
       "workload":    run_workload();
