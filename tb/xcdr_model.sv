@@ -449,6 +449,7 @@ package xcdr_model;
     bit event_done = 1;
     int skip_limit = 2;
     int skipped = 0;
+    longint passed = 0;                                // client blocks passed over by the hunt
     longint supers = 0;
     longint base_index = 0;                            // block index of expected[0]
     longint floor_index = 0;                           // first block whose match ends the hunt
@@ -487,6 +488,7 @@ package xcdr_model;
       state = 1;
       skip_limit = limit;
       skipped = 0;
+      passed = 0;
       event_done = done;
       floor_index = 0;
       first_match_ps = -1;
@@ -546,6 +548,7 @@ package xcdr_model;
                            port, skipped, super_text(blocks)));
           return;
         end
+        passed += found;
         if (event_done && base_index + found >= floor_index) begin
           state = 2;
           first_match_ps = now_ps();

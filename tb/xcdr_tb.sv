@@ -1723,6 +1723,7 @@ module xcdr_tb;
 
   task automatic run_reset_line();
     int offsets [4] = '{1, 2, 0, 3};
+    int aligned [4] = '{0, 0, 0, 0};
     longint end_ps;
     bit [31:0] status;
     bit [31:0] held;
@@ -1757,6 +1758,43 @@ module xcdr_tb;
     if (held + 8 > holds_expected)
       fail($sformatf("LNHOLD reads %0d after %0d held cycles, so it counted cycles with the line side in reset", held, holds_expected));
 
+    // repeated line restarts with the mapper always ready
+    tx_ready_mode = 0;
+    wait_ns(200.0);
+    check_quiet_counts(4'hF);
+    repeat_line_restarts(0, 4'hF, 40);
+    check_quiet_counts(4'hF);
+    mode_change(1, 4'b0011, aligned, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the change to M32");
+    check_quiet_counts(4'b0011);
+    repeat_line_restarts(1, 4'b0011, 20);
+    check_quiet_counts(4'b0011);
+  endtask
+
+  // Each port must resume with the superblock after those lost with the
+  // cleared queues: the words a 32-word queue and the ln_tx stages hold
+  // (at most 9 superblocks), ig_gear's open superblock, one cut on ln_tx,
+  // and those coded while the line side is held.
+  task automatic repeat_line_restarts(bit m32, bit [3:0] ports, int count);
+    longint end_ps;
+    real super_ns = m32 ? 20.0 * 0.94117647 : 32.0 * fc16_ps / 1000.0;
+    longint lost;
+    longint limit;
+    longint most = 0;
+    for (int n = 0; n < count; n++) begin
+      wait_ns(20.0 + $urandom_range(200));
+      line_restart(m32, ports, end_ps);
+      wait_sync(ports, 1.5, "a line restart");
+      limit = 11 + longint'($ceil((rise_cycle - hold_cycle + 1) * odu_ps / 1000.0 / super_ns));
+      for (int p = 0; p < 4; p++) begin
+        if (!ports[p]) continue;
+        lost = ingress[p].passed / 8;
+        if (lost > most) most = lost;
+        if (lost > limit)
+          fail($sformatf("port %0d lost %0d superblocks across line restart %0d, at most %0d may be lost", p, lost, n + 1, limit));
+      end
+    end
+    $display("%0d line restarts in %s, at most %0d superblocks of a port lost", count, m32 ? "M32" : "M16", most);
   endtask
 
   task automatic run_standby();
@@ -2013,6 +2051,7 @@ module xcdr_tb;
     if (test_name == "m16_lock") watchdog_us = 75.0;
     if (test_name == "config") watchdog_us = 60.0;
     if (test_name == "line_flow") watchdog_us = 70.0;
+    if (test_name == "reset_line") watchdog_us = 60.0;
     wait_ns(1.0);
     case (test_name)
       "workload":    run_workload();
