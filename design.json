@@ -57,7 +57,8 @@
       "+test=reset_core",
       "+test=reset_line",
       "+test=standby",
-      "+test=config"
+      "+test=config",
+      "+test=m16_fire"
     ]
   },
   "spec": "doc/spec.rst",

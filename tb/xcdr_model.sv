@@ -430,6 +430,12 @@ package xcdr_model;
     return blocks;
   endfunction
 
+  function automatic bit all_errors(octet_t blocks);
+    /*verilator no_inline_task*/
+    for (int i = 0; i < 8; i++) if (blocks[66*i +: 66] != ERROR_BLOCK) return 0;
+    return 1;
+  endfunction
+
   function automatic bit all_idle(octet_t blocks);
     /*verilator no_inline_task*/
     for (int i = 0; i < 8; i++) if (blocks[66*i +: 66] != IDLE_BLOCK) return 0;
@@ -531,6 +537,9 @@ package xcdr_model;
           return;
         end
         found = 0;
+      end else if (all_errors(blocks)) begin
+        // It matches any run of eight error blocks, so it cannot place the stream.
+        return;
       end else begin
         for (int i = 0; i + 8 <= expected.size(); i++) begin
           if (expected[i] == blocks[65:0] && match_at(i, blocks)) begin
@@ -788,6 +797,7 @@ package xcdr_model;
     bit pending_uncorrectable = 0;
     int control_percent = 30;
     bit allow_invalid = 1;
+    int steady_burst = -1;                             // start of a one-bit burst in every codeword
 
     function new(int port_number, ingress_board target, int bit_offset);
       port = port_number;
@@ -843,6 +853,7 @@ package xcdr_model;
       int first = 0;
       int second = 0;
       codewords++;
+      if (burst_start.size() == 0 && steady_burst >= 0) plan_burst(steady_burst, 1);
       for (int j = 0; j < 32; j++) begin
         blocks[j] = random_block(control_percent, allow_invalid);
         scrambled = {scramble64(history, blocks[j][65:2]), blocks[j][1:0]};

@@ -255,6 +255,8 @@ module xcdr_tb;
   longint      slot32 = 0;
   int          calendar_skip = 0;                      // slots skipped at the next M16 word
   int          calendar_back = 0;                      // words until the calendar steps back
+  int          calendar_fill = 0;                      // words sent only to be dropped by a realign
+  int          codeword_word = -1;                     // word of the first codeword of aligned M16 clients
   int          unit_gap [2];
   bit          unit_started [2];
   logic [65:0] m16_data = 0;
@@ -579,7 +581,12 @@ module xcdr_tb;
     end
     port = int'(slot16 % 4);
     slot16++;
-    if (client_on[port] && fire_sources[port] != null) begin
+    if (calendar_fill > 0) begin
+      calendar_fill--;
+      m16_valid <= 1;
+      m16_tag <= 2'(port);
+      m16_data <= {2'($urandom), random64()};
+    end else if (client_on[port] && fire_sources[port] != null) begin
       m16_valid <= 1;
       m16_tag <= 2'(port);
       m16_data <= fire_sources[port].next_word();
@@ -676,6 +683,14 @@ module xcdr_tb;
   function automatic void calendar_jump(int words);
     calendar_skip = 1;
     calendar_back = words;
+  endfunction
+
+  // Moves the M16 calendar for good. The three mismatched words before the
+  // realign are dropped, so they carry no stream data and every port keeps
+  // its words.
+  function automatic void calendar_move(int slots);
+    calendar_skip = slots;
+    calendar_fill = 3;
   endfunction
 
   // WAITS
@@ -792,6 +807,7 @@ module xcdr_tb;
       unit_started[port] = 0;
     end else begin
       fire_sources[port] = new(port, ingress[port], offset);
+      if (codeword_word >= 0 && offset == 0) fire_sources[port].skip = 66 * codeword_word;
     end
     client_on[port] = 1;
   endfunction
@@ -2045,6 +2061,78 @@ module xcdr_tb;
     end
   endtask
 
+  task automatic run_m16_fire();
+    int aligned [4] = '{0, 0, 0, 0};
+    longint end_ps;
+    tx_ready_mode = 0;
+    codeword_word = 0;
+    bring_up(0, 4'hF, aligned);
+    wait_sync(4'hF, 3.0, "the change to M16");
+    wait_ns(300.0);
+
+    // the client moves its calendar by one to three slots, every port keeps lock
+    for (int n = 0; n < 30; n++) begin
+      wait_ns(150.0 + $urandom_range(300));
+      calendar_move($urandom_range(3, 1));
+    end
+    wait_ns(1000.0);
+    count_expect(REG_REALIGN, 30, "REALIGN");
+    register_expect(REG_STATUS, 32'h0000_00F0);
+    for (int p = 0; p < 4; p++) begin
+      count_expect(REG_CORR + 16'(p), 0, $sformatf("CORR%0d", p));
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d", p));
+    end
+
+    // changes to M32 while corrections are in flight
+    for (int n = 0; n < FIRE_MOMENTS; n++) fire_change(n, fire_moments[n]);
+  endtask
+
+  // The MODE write follows the start of a codeword by the given number of
+  // clk_odu cycles, out of the 94 that a codeword lasts. The four ports
+  // share the codeword phase and the burst position, so their corrections
+  // come in four consecutive core cycles at a fixed point. Most moments put
+  // the start of the hold there, where a correction is in flight as the
+  // Fire gate closes, and the rest are spread over the codeword.
+  localparam int FIRE_MOMENTS = 12;
+  int fire_moments [FIRE_MOMENTS] = '{8, 29, 30, 31, 32, 33, 34, 35, 36, 50, 64, 78};
+
+  task automatic fire_change(int n, int moment);
+    int aligned [4] = '{0, 0, 0, 0};
+    longint end_ps;
+    longint sent [4];
+    longint codewords;
+    bit [31:0] value;
+    for (int p = 0; p < 4; p++) fire_sources[p].steady_burst = 700;
+    wait_ns(300.0);
+    for (int p = 0; p < 4; p++) begin
+      register_read(REG_CORR + 16'(p), value);
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d in M16", p));
+      sent[p] = fire_sources[p].corrected;
+    end
+    codewords = fire_sources[0].codewords;
+    while (fire_sources[0].codewords == codewords) @(negedge clk_odu);
+    wait_odu(moment);
+    mode_change(1, 4'b0011, aligned, end_ps);
+
+    // Counts of M16 may still arrive, but none after the change. The source
+    // counts a codeword as it starts, so two more may be counted than it has
+    // sent since the last read.
+    for (int p = 0; p < 4; p++) begin
+      register_read(REG_CORR + 16'(p), value);
+      if (value > fire_sources[p].corrected - sent[p] + 2)
+        fail($sformatf("CORR%0d reads %0d after change %0d to M32, only %0d codewords were corrected", p, value, n + 1,
+                       fire_sources[p].corrected - sent[p] + 2));
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d after change %0d to M32", p, n + 1));
+    end
+    wait_ns(n == FIRE_MOMENTS - 1 ? 4000.0 : 1000.0);
+    for (int p = 0; p < 4; p++) begin
+      count_expect(REG_CORR + 16'(p), 0, $sformatf("CORR%0d in M32 after change %0d", p, n + 1));
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d in M32 after change %0d", p, n + 1));
+    end
+    mode_change(0, 4'hF, aligned, end_ps);
+    wait_sync(4'hF, 3.0, "the change back to M16");
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2052,6 +2140,7 @@ module xcdr_tb;
     if (test_name == "config") watchdog_us = 60.0;
     if (test_name == "line_flow") watchdog_us = 70.0;
     if (test_name == "reset_line") watchdog_us = 60.0;
+    if (test_name == "m16_fire") watchdog_us = 60.0;
     wait_ns(1.0);
     case (test_name)
       "workload":    run_workload();
@@ -2065,6 +2154,7 @@ module xcdr_tb;
       "reset_line":  run_reset_line();
       "standby":     run_standby();
       "config":      run_config();
+      "m16_fire":    run_m16_fire();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ns(50.0);
