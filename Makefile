@@ -290,7 +290,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/ci $(BUILD)/bad $(BUILD)/eco \
 		$(BUILD)/cts $(BUILD)/route $(BUILD)/close $(BUILD)/final $(BUILD)/views $(BUILD)/views_bad
 
-include mk/sim.mk mk/reports.mk mk/views.mk
+include mk/sim.mk mk/reports.mk mk/views.mk mk/bench.mk
 
 # PIN-CLOCK PORT CHECK
 # The west ports against the pin clocks behind the client bank's tree, one session per
