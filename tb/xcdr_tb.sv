@@ -215,11 +215,10 @@ module xcdr_tb;
   bit          tx_last_valid = 0;
   bit          tx_last_ready = 0;
   bit [132:0]  tx_last_word = 0;
-  longint      tx_shown_cycle = 0;                     // first cycle of the word on ln_tx
   bit          tx_held = 0;                            // the mapper holds ln_tx_ready low
   bit [7:0]    tx_held_after = 0;                      // until this request is taken
   longint      tx_held_cycles = 0;                     // and this many cycles more
-  int          late_words = 0;                         // port words kept on ln_tx into the hold
+  int          hold_words = 0;                         // port words on ln_tx since the ready bits fell
 
   bit          hold_window = 0;                        // a change or restart is expected
   bit          hold_seen = 0;                          // every ready bit has fallen
@@ -345,12 +344,7 @@ module xcdr_tb;
     endcase
     if (tx_held && request_taken[tx_held_after] && odu_cycle >= request_cycle[tx_held_after] + tx_held_cycles) tx_held = 0;
     if (tx_held) ready_now = 0;
-
-    // The output register and the stage behind it may keep port words
-    // across the hold while the mapper is not ready.
-    if (hold_seen && odu_cycle == hold_cycle + 8) late_words = ln_tx_valid && !ready_now ? 2 : 0;
     ln_tx_ready <= ready_now;
-    if (!tx_last_valid || tx_last_ready) tx_shown_cycle = odu_cycle;
     tx_last_valid = ln_tx_valid;
     tx_last_ready = ready_now;
     tx_last_word = word;
@@ -359,11 +353,11 @@ module xcdr_tb;
   endfunction
 
   function automatic void transmit_word(bit [127:0] data, bit [2:0] tag, bit sof, longint leave_ps);
-    // Words already in flight may leave in the 8 cycles that the sequence
-    // waits before its resets; a word shown in time may then wait on ready.
-    if (tag != 7 && hold_seen && tx_shown_cycle > hold_cycle + 8) begin
-      if (late_words == 0) fail($sformatf("port %0d word on ln_tx while a change or restart holds the line", tag));
-      late_words--;
+    // ln_tx reads no port queue while a change or restart runs, so only the
+    // word on the bus and the two behind it may still leave.
+    if (tag != 7 && hold_seen) begin
+      hold_words++;
+      if (hold_words > 3) fail($sformatf("port %0d word on ln_tx, the fourth since a change or restart began", tag));
     end
     if (tag == 7) response_word(data, sof);
     else if (tag < 4) frame_word(tag, data, sof, leave_ps);
@@ -457,6 +451,7 @@ module xcdr_tb;
       if (hold_window && !hold_seen) begin
         hold_seen = 1;
         hold_cycle = odu_cycle;
+        hold_words = 0;
       end
     end else if (hold_seen) begin
       hold_seen = 0;
@@ -1649,6 +1644,7 @@ module xcdr_tb;
     hold_window = 1;
     hold_seen = 1;
     hold_cycle = odu_cycle;
+    hold_words = 0;
     config_send(OP_READ, REG_ID, 0, probe);
     raw_send(3'd0, 1, 1);
     hold_wait_rise();
