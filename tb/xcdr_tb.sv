@@ -972,6 +972,14 @@ module xcdr_tb;
     end
   endtask
 
+  // Port words kept on ln_tx may leave after the ready bits rise and
+  // complete superblocks of blocks sent before the change, so only later
+  // blocks end the hunt.
+  function automatic void hunt_after_change(int port, int limit);
+    ingress[port].start_hunt(limit, 0);
+    ingress[port].floor_at_next();
+  endfunction
+
   // Common frame of a mode change, core restart and line restart: the
   // trigger is written, every ready bit must fall and then rise again.
   task automatic hold_begin(bit [7:0] number);
@@ -1013,7 +1021,7 @@ module xcdr_tb;
     client_m32 = m32;
     client_on = 0;
     for (int p = 0; p < 4; p++) begin
-      ingress[p].start_hunt(2, 0);
+      hunt_after_change(p, 2);
       if (enables[p]) start_client(p, m32, offsets[p]);
     end
     hold_wait_fall();
@@ -1055,7 +1063,7 @@ module xcdr_tb;
     hold_begin(number);
     set_client_strict(0);
     forget_tx_calendar();
-    for (int p = 0; p < 4; p++) if (enables[p]) ingress[p].start_hunt(2, 0);
+    for (int p = 0; p < 4; p++) if (enables[p]) hunt_after_change(p, 2);
     hold_wait_fall();
     for (int p = 0; p < 4; p++) begin
       if (!enables[p]) continue;
@@ -1095,7 +1103,7 @@ module xcdr_tb;
     send_trigger(REG_CTRL, 32'h2, number);
     hold_begin(number);
     count_holds = restart_holds;
-    for (int p = 0; p < 4; p++) if (enables[p]) ingress[p].start_hunt(0, 0);
+    for (int p = 0; p < 4; p++) if (enables[p]) hunt_after_change(p, 0);
     hold_wait_fall();
     for (int p = 0; p < 4; p++) begin
       if (!enables[p]) continue;
