@@ -181,13 +181,22 @@ module xcdr_tb;
     bit [31:0] data;
   } request_t;
 
+  typedef struct {
+    request_t  request;
+    bit [7:0]  after;                                  // request that must be taken first
+    int        delay;                                  // cycles from that take
+  } chase_t;
+
   request_t    request_queue[$];
   request_t    pending[$];
+  chase_t      chases[$];
   bit [127:0]  responses [256];
   bit          answered [256];
   bit          request_taken [256];
   longint      request_cycle [256];
   bit [7:0]    next_number = 0;
+  bit          flood = 0;                              // a read of ID whenever ln_rx_ready[7] is high
+  longint      flood_taken = 0;
 
   bit [127:0]  raw_data[$];
   bit [2:0]    raw_tag[$];
@@ -206,7 +215,10 @@ module xcdr_tb;
   bit          tx_last_valid = 0;
   bit          tx_last_ready = 0;
   bit [132:0]  tx_last_word = 0;
-  longint      tx_shown_cycle = 0;                     // first cycle of the word on ln_tx
+  bit          tx_held = 0;                            // the mapper holds ln_tx_ready low
+  bit [7:0]    tx_held_after = 0;                      // until this request is taken
+  longint      tx_held_cycles = 0;                     // and this many cycles more
+  int          hold_words = 0;                         // port words on ln_tx since the ready bits fell
 
   bit          hold_window = 0;                        // a change or restart is expected
   bit          hold_seen = 0;                          // every ready bit has fallen
@@ -215,6 +227,11 @@ module xcdr_tb;
   longint      rise_ps = 0;
   int          reset_cycles = 0;
   bit [7:0]    ready_low_seen = 0;
+  bit          held_next = 0;                          // next trigger goes with ln_tx_ready held low
+  bit          race_next = 0;                          // next trigger is chased by a count read
+  bit [7:0]    held_reads[$];
+  bit [7:0]    race_reads[$];
+  int          races_early = 0;                        // count reads taken before the ready bits fell
 
   bit [3:0]    expect_sof = 0;
   longint      drops_expected = 0;
@@ -237,6 +254,8 @@ module xcdr_tb;
   longint      slot32 = 0;
   int          calendar_skip = 0;                      // slots skipped at the next M16 word
   int          calendar_back = 0;                      // words until the calendar steps back
+  int          calendar_fill = 0;                      // words sent only to be dropped by a realign
+  int          codeword_word = -1;                     // word of the first codeword of aligned M16 clients
   int          unit_gap [2];
   bit          unit_started [2];
   logic [65:0] m16_data = 0;
@@ -315,15 +334,17 @@ module xcdr_tb;
   function automatic void line_transmit();
     bit ready_now;
     bit [132:0] word = {ln_tx_valid, ln_tx_sof, ln_tx_tag, ln_tx_data};
-    if (judge && tx_last_valid && !tx_last_ready && word != tx_last_word)
-      fail("ln_tx changed while ln_tx_ready was low");
+    if (tx_last_valid && !tx_last_ready && word != tx_last_word)
+      fail($sformatf("ln_tx changed while ln_tx_ready was low: valid %0d tag %0d sof %0d data %032h, was tag %0d sof %0d data %032h",
+                     ln_tx_valid, ln_tx_tag, ln_tx_sof, ln_tx_data, tx_last_word[130:128], tx_last_word[131], tx_last_word[127:0]));
     case (tx_ready_mode)
       0: ready_now = 1;
       1: ready_now = $urandom_range(99) < tx_ready_percent;
       default: ready_now = 0;
     endcase
+    if (tx_held && request_taken[tx_held_after] && odu_cycle >= request_cycle[tx_held_after] + tx_held_cycles) tx_held = 0;
+    if (tx_held) ready_now = 0;
     ln_tx_ready <= ready_now;
-    if (!tx_last_valid || tx_last_ready) tx_shown_cycle = odu_cycle;
     tx_last_valid = ln_tx_valid;
     tx_last_ready = ready_now;
     tx_last_word = word;
@@ -332,10 +353,12 @@ module xcdr_tb;
   endfunction
 
   function automatic void transmit_word(bit [127:0] data, bit [2:0] tag, bit sof, longint leave_ps);
-    // Words already in flight may leave in the 8 cycles that the sequence
-    // waits before its resets; a word shown in time may then wait on ready.
-    if (tag != 7 && hold_seen && tx_shown_cycle > hold_cycle + 8)
-      fail($sformatf("port %0d word on ln_tx while a change or restart holds the line", tag));
+    // ln_tx reads no port queue while a change or restart runs, so only the
+    // word on the bus and the two behind it may still leave.
+    if (tag != 7 && hold_seen) begin
+      hold_words++;
+      if (hold_words > 3) fail($sformatf("port %0d word on ln_tx, the fourth since a change or restart began", tag));
+    end
     if (tag == 7) response_word(data, sof);
     else if (tag < 4) frame_word(tag, data, sof, leave_ps);
     else fail($sformatf("ln_tx word with unused tag %0d", tag));
@@ -354,6 +377,8 @@ module xcdr_tb;
     if (data[7:0] != opcode || data[15:8] != request.number || data[31:16] != request.address || data[127:72] != 0)
       fail($sformatf("response %032h does not answer request %02h number %02h address %04h",
                      data, request.opcode, request.number, request.address));
+    if (request.opcode == OP_READ && request.address == REG_ID && data[71:32] != 40'h00_5843_4452)
+      fail($sformatf("read of ID number %02h answered %032h", request.number, data));
     responses[request.number] = data;
     answered[request.number] = 1;
   endfunction
@@ -426,6 +451,7 @@ module xcdr_tb;
       if (hold_window && !hold_seen) begin
         hold_seen = 1;
         hold_cycle = odu_cycle;
+        hold_words = 0;
       end
     end else if (hold_seen) begin
       hold_seen = 0;
@@ -435,9 +461,28 @@ module xcdr_tb;
     end
     for (int p = 0; p < 4; p++) if (mapper_on[p]) pace_acc[p] += pace_inc[p];
 
-    if (request_queue.size() > 0 && ready[7]) kind = 1;
-    else if (raw_data.size() > 0 && ready[raw_tag[0]]) kind = 2;
-    else begin
+    for (int n = chases.size() - 1; n >= 0; n--) begin
+      if (request_taken[chases[n].after] && odu_cycle >= request_cycle[chases[n].after] + chases[n].delay) begin
+        request_queue.push_front(chases[n].request);
+        chases.delete(n);
+      end
+    end
+
+    // A request flood leaves the bus to the egress words that are due.
+    if (flood) begin
+      if (request_queue.size() == 0) void'(new_request(OP_READ, REG_ID, 0));
+      for (int i = 0; i < 4 && kind == 0; i++) begin
+        port = (next_port + i) % 4;
+        if (port_can(port) && ready[port]) begin
+          kind = 3;
+          next_port = port + 1;
+        end
+      end
+    end
+
+    if (kind == 0 && request_queue.size() > 0 && ready[7]) kind = 1;
+    else if (kind == 0 && raw_data.size() > 0 && ready[raw_tag[0]]) kind = 2;
+    else if (kind == 0) begin
       for (int i = 0; i < 4; i++) begin
         port = (next_port + i) % 4;
         if (port_can(port) && ready[port]) begin
@@ -497,6 +542,7 @@ module xcdr_tb;
       1: begin
         request_taken[request_queue[0].number] = 1;
         request_cycle[request_queue[0].number] = odu_cycle;
+        if (flood) flood_taken++;
         pending.push_back(request_queue.pop_front());
       end
       2: begin
@@ -530,7 +576,12 @@ module xcdr_tb;
     end
     port = int'(slot16 % 4);
     slot16++;
-    if (client_on[port] && fire_sources[port] != null) begin
+    if (calendar_fill > 0) begin
+      calendar_fill--;
+      m16_valid <= 1;
+      m16_tag <= 2'(port);
+      m16_data <= {2'($urandom), random64()};
+    end else if (client_on[port] && fire_sources[port] != null) begin
       m16_valid <= 1;
       m16_tag <= 2'(port);
       m16_data <= fire_sources[port].next_word();
@@ -629,6 +680,14 @@ module xcdr_tb;
     calendar_back = words;
   endfunction
 
+  // Moves the M16 calendar for good. The three mismatched words before the
+  // realign are dropped, so they carry no stream data and every port keeps
+  // its words.
+  function automatic void calendar_move(int slots);
+    calendar_skip = slots;
+    calendar_fill = 3;
+  endfunction
+
   // WAITS
   task automatic wait_odu(int count);
     repeat (count) @(negedge clk_odu);
@@ -639,17 +698,37 @@ module xcdr_tb;
   endtask
 
   // CONFIGURATION ACCESS
-  task automatic config_send(bit [7:0] opcode, bit [15:0] address, bit [31:0] data, output bit [7:0] number);
+  function automatic request_t make_request(bit [7:0] opcode, bit [15:0] address, bit [31:0] data);
     request_t request;
-    number = next_number;
-    next_number++;
-    answered[number] = 0;
-    request_taken[number] = 0;
     request.opcode = opcode;
-    request.number = number;
+    request.number = next_number;
     request.address = address;
     request.data = data;
+    answered[next_number] = 0;
+    request_taken[next_number] = 0;
+    next_number++;
+    return request;
+  endfunction
+
+  function automatic bit [7:0] new_request(bit [7:0] opcode, bit [15:0] address, bit [31:0] data);
+    request_t request = make_request(opcode, address, data);
     request_queue.push_back(request);
+    return request.number;
+  endfunction
+
+  task automatic config_send(bit [7:0] opcode, bit [15:0] address, bit [31:0] data, output bit [7:0] number);
+    number = new_request(opcode, address, data);
+  endtask
+
+  // Sends a request a given number of cycles after another one is taken.
+  task automatic config_chase(bit [7:0] opcode, bit [15:0] address, bit [31:0] data, bit [7:0] after, int delay,
+                              output bit [7:0] number);
+    chase_t chase;
+    chase.request = make_request(opcode, address, data);
+    chase.after = after;
+    chase.delay = delay;
+    chases.push_back(chase);
+    number = chase.request.number;
   endtask
 
   task automatic config_wait(bit [7:0] number, output bit [127:0] response);
@@ -723,6 +802,7 @@ module xcdr_tb;
       unit_started[port] = 0;
     end else begin
       fire_sources[port] = new(port, ingress[port], offset);
+      if (codeword_word >= 0 && offset == 0) fire_sources[port].skip = 66 * codeword_word;
     end
     client_on[port] = 1;
   endfunction
@@ -854,6 +934,52 @@ module xcdr_tb;
   endfunction
 
   // CHANGES AND RESTARTS
+  // The write that starts a change or restart. With held_next the mapper
+  // holds ln_tx_ready low, a read of ID is taken and the write follows 3 to
+  // 6 cycles later, while the read's response waits on ln_tx. With
+  // race_next a count read follows the write 2 to 4 cycles later, before
+  // the ready bits fall.
+  task automatic send_trigger(bit [15:0] address, bit [31:0] value, output bit [7:0] number);
+    bit [7:0] probe;
+    if (held_next) begin
+      held_next = 0;
+      tx_held = 1;
+      tx_held_cycles = $urandom_range(60, 30);
+      wait_odu($urandom_range(4, 1));
+      config_send(OP_READ, REG_ID, 0, probe);
+      tx_held_after = probe;
+      held_reads.push_back(probe);
+      config_chase(OP_WRITE, address, value, probe, $urandom_range(6, 3), number);
+    end else begin
+      config_send(OP_WRITE, address, value, number);
+    end
+    if (race_next) begin
+      race_next = 0;
+      config_chase(OP_READ, REG_CORR + 16'($urandom_range(16)), 0, number, $urandom_range(4, 2), probe);
+      race_reads.push_back(probe);
+    end
+  endtask
+
+  // Every request taken around the trigger is answered.
+  task automatic settle_side_reads();
+    bit [127:0] response;
+    while (held_reads.size() > 0) config_wait(held_reads.pop_front(), response);
+    while (race_reads.size() > 0) begin
+      bit [7:0] number = race_reads.pop_front();
+      config_wait(number, response);
+      if (response[71:64] != 0) fail($sformatf("count read %04h answered status %0d", response[31:16], response[71:64]));
+      if (request_cycle[number] < hold_cycle) races_early++;
+    end
+  endtask
+
+  // Port words kept on ln_tx may leave after the ready bits rise and
+  // complete superblocks of blocks sent before the change, so only later
+  // blocks end the hunt.
+  function automatic void hunt_after_change(int port, int limit);
+    ingress[port].start_hunt(limit, 0);
+    ingress[port].floor_at_next();
+  endfunction
+
   // Common frame of a mode change, core restart and line restart: the
   // trigger is written, every ready bit must fall and then rise again.
   task automatic hold_begin(bit [7:0] number);
@@ -888,14 +1014,14 @@ module xcdr_tb;
     bit [7:0] number;
     bit [127:0] response;
     bit [31:0] value = {24'h0, enables, 3'b000, m32};
-    config_send(OP_WRITE, REG_MODE, value, number);
+    send_trigger(REG_MODE, value, number);
     hold_begin(number);
     set_client_strict(0);
     forget_tx_calendar();
     client_m32 = m32;
     client_on = 0;
     for (int p = 0; p < 4; p++) begin
-      ingress[p].start_hunt(2, 0);
+      hunt_after_change(p, 2);
       if (enables[p]) start_client(p, m32, offsets[p]);
     end
     hold_wait_fall();
@@ -921,6 +1047,7 @@ module xcdr_tb;
     config_wait(number, response);
     if (response[71:64] != 0 || response[63:32] != value)
       fail($sformatf("MODE write answered status %0d value %08h", response[71:64], response[63:32]));
+    settle_side_reads();
     wait_ns(300.0);
     set_client_strict(1);
     ready_rules = 1;
@@ -932,11 +1059,11 @@ module xcdr_tb;
     bit [7:0] number;
     bit [7:0] probe;
     bit [127:0] response;
-    config_send(OP_WRITE, REG_CTRL, 32'h1, number);
+    send_trigger(REG_CTRL, 32'h1, number);
     hold_begin(number);
     set_client_strict(0);
     forget_tx_calendar();
-    for (int p = 0; p < 4; p++) if (enables[p]) ingress[p].start_hunt(2, 0);
+    for (int p = 0; p < 4; p++) if (enables[p]) hunt_after_change(p, 2);
     hold_wait_fall();
     for (int p = 0; p < 4; p++) begin
       if (!enables[p]) continue;
@@ -957,6 +1084,7 @@ module xcdr_tb;
     config_wait(number, response);
     if (response[71:64] != 0 || response[63:32] != 0)
       fail($sformatf("CTRL write answered status %0d value %08h", response[71:64], response[63:32]));
+    settle_side_reads();
     config_wait(probe, response);
     if (request_cycle[probe] != rise_cycle)
       fail($sformatf("request waiting on ln_rx taken %0d cycles after the ready bits rose", request_cycle[probe] - rise_cycle));
@@ -972,10 +1100,10 @@ module xcdr_tb;
   task automatic line_restart(bit m32, bit [3:0] enables, output longint end_ps);
     bit [7:0] number;
     bit [127:0] response;
-    config_send(OP_WRITE, REG_CTRL, 32'h2, number);
+    send_trigger(REG_CTRL, 32'h2, number);
     hold_begin(number);
     count_holds = restart_holds;
-    for (int p = 0; p < 4; p++) if (enables[p]) ingress[p].start_hunt(0, 0);
+    for (int p = 0; p < 4; p++) if (enables[p]) hunt_after_change(p, 0);
     hold_wait_fall();
     for (int p = 0; p < 4; p++) begin
       if (!enables[p]) continue;
@@ -994,6 +1122,7 @@ module xcdr_tb;
     config_wait(number, response);
     if (response[71:64] != 0 || response[63:32] != 0)
       fail($sformatf("CTRL write answered status %0d value %08h", response[71:64], response[63:32]));
+    settle_side_reads();
     wait_odu(4);
     if (enables != 0) begin
       longint first = -1;
@@ -1305,10 +1434,24 @@ module xcdr_tb;
     check_resume(4'b0011, end_ps, 2.0, "the change to M16 with two ports");
     wait_ns(300.0);
     register_expect(REG_STATUS, 32'h0000_0030);
+
+    // the mapper holds ln_tx with words waiting as each change or restart starts
+    held_next = 1;
+    mode_change(1, 4'b0011, aligned, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the change to M32 with ln_tx held");
+    held_next = 1;
+    core_restart(1, 4'b0011, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the core restart with ln_tx held");
+    held_next = 1;
+    line_restart(1, 4'b0011, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the line restart with ln_tx held");
+    wait_ns(300.0);
+    register_expect(REG_STATUS, 32'h0000_0031);
   endtask
 
   task automatic run_line_flow();
     int offsets [4] = '{0, 0, 0, 0};
+    longint end_ps;
     bit [7:0] numbers [$];
     bit [7:0] number;
     bit [127:0] response;
@@ -1382,6 +1525,45 @@ module xcdr_tb;
     end
     count_expect(REG_UNDERRUN, 0, "UNDERRUN0");
     count_expect(REG_UNDERRUN + 1, 0, "UNDERRUN1");
+
+    // a steady stream of requests beside full traffic, M32 and then M16
+    request_flood(4'b0011, "M32");
+    mode_change(0, 4'hF, offsets, end_ps);
+    wait_sync(4'hF, 3.0, "the change to M16");
+    wait_ns(300.0);
+    check_quiet_counts(4'hF);
+    request_flood(4'hF, "M16");
+  endtask
+
+  // The rate is taken over whole frames, as in the workload, and may miss
+  // 106.25 by one clk_odu cycle at either end of each port's span.
+  task automatic request_flood(bit [3:0] ports, string mode);
+    real rate = 0.0;
+    real tolerance = 0.0;
+    real port_rate;
+    longint span;
+    int frames;
+    for (int p = 0; p < 4; p++) sof_times[p].delete();
+    measure_on = 1;
+    flood = 1;
+    flood_taken = 0;
+    wait_ns(20000.0);
+    flood = 0;
+    measure_on = 0;
+    wait_line_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (!ports[p]) continue;
+      frames = (sof_times[p].size() - 1) / 17 * 17;
+      if (frames < 17) fail($sformatf("port %0d: only %0d frames on ln_tx in 20 us of requests", p, sof_times[p].size()));
+      span = sof_times[p][frames] - sof_times[p][0];
+      port_rate = 16.0e6 * frames / span;
+      rate += port_rate;
+      tolerance += port_rate * 2.0 * odu_ps / span;
+    end
+    $display("%s: %0d requests answered in 20 us, ingress %0.3f superblocks per us", mode, flood_taken, rate);
+    if (rate < 106.25 - tolerance)
+      fail($sformatf("%s ingress carried %0.3f superblocks per us beside a steady stream of requests", mode, rate));
+    check_quiet_counts(ports);
   endtask
 
   task automatic run_underrun();
@@ -1470,6 +1652,7 @@ module xcdr_tb;
     hold_window = 1;
     hold_seen = 1;
     hold_cycle = odu_cycle;
+    hold_words = 0;
     config_send(OP_READ, REG_ID, 0, probe);
     raw_send(3'd0, 1, 1);
     hold_wait_rise();
@@ -1560,6 +1743,7 @@ module xcdr_tb;
 
   task automatic run_reset_line();
     int offsets [4] = '{1, 2, 0, 3};
+    int aligned [4] = '{0, 0, 0, 0};
     longint end_ps;
     bit [31:0] status;
     bit [31:0] held;
@@ -1593,6 +1777,44 @@ module xcdr_tb;
     $display("LNHOLD %0d across the line restart, a port word held in %0d cycles", held, holds_expected);
     if (held + 8 > holds_expected)
       fail($sformatf("LNHOLD reads %0d after %0d held cycles, so it counted cycles with the line side in reset", held, holds_expected));
+
+    // repeated line restarts with the mapper always ready
+    tx_ready_mode = 0;
+    wait_ns(200.0);
+    check_quiet_counts(4'hF);
+    repeat_line_restarts(0, 4'hF, 40);
+    check_quiet_counts(4'hF);
+    mode_change(1, 4'b0011, aligned, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the change to M32");
+    check_quiet_counts(4'b0011);
+    repeat_line_restarts(1, 4'b0011, 20);
+    check_quiet_counts(4'b0011);
+  endtask
+
+  // Each port must resume with the superblock after those lost with the
+  // cleared queues: the words a 32-word queue and the ln_tx stages hold
+  // (at most 9 superblocks), ig_gear's open superblock, one cut on ln_tx,
+  // and those coded while the line side is held.
+  task automatic repeat_line_restarts(bit m32, bit [3:0] ports, int count);
+    longint end_ps;
+    real super_ns = m32 ? 20.0 * 0.94117647 : 32.0 * fc16_ps / 1000.0;
+    longint lost;
+    longint limit;
+    longint most = 0;
+    for (int n = 0; n < count; n++) begin
+      wait_ns(20.0 + $urandom_range(200));
+      line_restart(m32, ports, end_ps);
+      wait_sync(ports, 1.5, "a line restart");
+      limit = 11 + longint'($ceil((rise_cycle - hold_cycle + 1) * odu_ps / 1000.0 / super_ns));
+      for (int p = 0; p < 4; p++) begin
+        if (!ports[p]) continue;
+        lost = ingress[p].passed / 8;
+        if (lost > most) most = lost;
+        if (lost > limit)
+          fail($sformatf("port %0d lost %0d superblocks across line restart %0d, at most %0d may be lost", p, lost, n + 1, limit));
+      end
+    end
+    $display("%0d line restarts in %s, at most %0d superblocks of a port lost", count, m32 ? "M32" : "M16", most);
   endtask
 
   task automatic run_standby();
@@ -1820,6 +2042,99 @@ module xcdr_tb;
     for (int n = 0; n < 3; n++) raw_send(3'(4 + n), 1'(n), 5500);
     wait_line_idle();
     count_expect(REG_LNDROP, drops_expected, "LNDROP after a long run of unused tags");
+
+    // requests around the start of a change or restart
+    begin
+      int offsets [4] = '{0, 0, 0, 0};
+      bit m32 = 1;
+      races_early = 0;
+      for (int n = 0; n < 24; n++) begin
+        if (n < 9) held_next = 1;
+        else race_next = 1;
+        case (n % 3)
+          0: core_restart(m32, 4'b0000, end_ps);
+          1: line_restart(m32, 4'b0000, end_ps);
+          default: begin
+            m32 = !m32;
+            mode_change(m32, 4'b0000, offsets, end_ps);
+          end
+        endcase
+        register_expect(REG_STATUS, {31'h0, m32});
+      end
+      $display("%0d of 15 count reads taken before the ready bits fell", races_early);
+    end
+  endtask
+
+  task automatic run_m16_fire();
+    int aligned [4] = '{0, 0, 0, 0};
+    longint end_ps;
+    tx_ready_mode = 0;
+    codeword_word = 0;
+    bring_up(0, 4'hF, aligned);
+    wait_sync(4'hF, 3.0, "the change to M16");
+    wait_ns(300.0);
+
+    // the client moves its calendar by one to three slots, every port keeps lock
+    for (int n = 0; n < 30; n++) begin
+      wait_ns(150.0 + $urandom_range(300));
+      calendar_move($urandom_range(3, 1));
+    end
+    wait_ns(1000.0);
+    count_expect(REG_REALIGN, 30, "REALIGN");
+    register_expect(REG_STATUS, 32'h0000_00F0);
+    for (int p = 0; p < 4; p++) begin
+      count_expect(REG_CORR + 16'(p), 0, $sformatf("CORR%0d", p));
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d", p));
+    end
+
+    // changes to M32 while corrections are in flight
+    for (int n = 0; n < FIRE_MOMENTS; n++) fire_change(n, fire_moments[n]);
+  endtask
+
+  // The MODE write follows the start of a codeword by the given number of
+  // clk_odu cycles, out of the 94 that a codeword lasts. The four ports
+  // share the codeword phase and the burst position, so their corrections
+  // come in four consecutive core cycles at a fixed point. Most moments put
+  // the start of the hold there, where a correction is in flight as the
+  // Fire gate closes, and the rest are spread over the codeword.
+  localparam int FIRE_MOMENTS = 12;
+  int fire_moments [FIRE_MOMENTS] = '{8, 29, 30, 31, 32, 33, 34, 35, 36, 50, 64, 78};
+
+  task automatic fire_change(int n, int moment);
+    int aligned [4] = '{0, 0, 0, 0};
+    longint end_ps;
+    longint sent [4];
+    longint codewords;
+    bit [31:0] value;
+    for (int p = 0; p < 4; p++) fire_sources[p].steady_burst = 700;
+    wait_ns(300.0);
+    for (int p = 0; p < 4; p++) begin
+      register_read(REG_CORR + 16'(p), value);
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d in M16", p));
+      sent[p] = fire_sources[p].corrected;
+    end
+    codewords = fire_sources[0].codewords;
+    while (fire_sources[0].codewords == codewords) @(negedge clk_odu);
+    wait_odu(moment);
+    mode_change(1, 4'b0011, aligned, end_ps);
+
+    // Counts of M16 may still arrive, but none after the change. The source
+    // counts a codeword as it starts, so two more may be counted than it has
+    // sent since the last read.
+    for (int p = 0; p < 4; p++) begin
+      register_read(REG_CORR + 16'(p), value);
+      if (value > fire_sources[p].corrected - sent[p] + 2)
+        fail($sformatf("CORR%0d reads %0d after change %0d to M32, only %0d codewords were corrected", p, value, n + 1,
+                       fire_sources[p].corrected - sent[p] + 2));
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d after change %0d to M32", p, n + 1));
+    end
+    wait_ns(n == FIRE_MOMENTS - 1 ? 4000.0 : 1000.0);
+    for (int p = 0; p < 4; p++) begin
+      count_expect(REG_CORR + 16'(p), 0, $sformatf("CORR%0d in M32 after change %0d", p, n + 1));
+      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d in M32 after change %0d", p, n + 1));
+    end
+    mode_change(0, 4'hF, aligned, end_ps);
+    wait_sync(4'hF, 3.0, "the change back to M16");
   endtask
 
   // MAIN
@@ -1827,6 +2142,9 @@ module xcdr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "m16_lock") watchdog_us = 75.0;
     if (test_name == "config") watchdog_us = 60.0;
+    if (test_name == "line_flow") watchdog_us = 70.0;
+    if (test_name == "reset_line") watchdog_us = 60.0;
+    if (test_name == "m16_fire") watchdog_us = 60.0;
     wait_ns(1.0);
     case (test_name)
       "workload":    run_workload();
@@ -1840,6 +2158,7 @@ module xcdr_tb;
       "reset_line":  run_reset_line();
       "standby":     run_standby();
       "config":      run_config();
+      "m16_fire":    run_m16_fire();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ns(50.0);
