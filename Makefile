@@ -260,14 +260,17 @@ ci-function:
 ci-early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/ci/$(DESIGN).odb --out build/ci/early -j $(THREADS)
 
-# The function checks run beside the placement chain, each with its own threads and log.
+# The function checks, then the bench at TRAP_PAR 48, run beside the placement chain, each
+# with its own threads and log.
 CI_FUNCTION_THREADS ?= 8
 CI_LOGS := $(BUILD)/ci-logs
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.status
 	@( $(MAKE) --no-print-directory ci-function THREADS=$(CI_FUNCTION_THREADS) > $(CI_LOGS)/ci-function.log 2>&1; \
-		echo $$? > $(CI_LOGS)/ci-function.status ) & \
+		echo $$? > $(CI_LOGS)/ci-function.status; \
+		$(MAKE) --no-print-directory bench-trap48 THREADS=$(CI_FUNCTION_THREADS) > $(CI_LOGS)/bench-trap48.log 2>&1; \
+		echo $$? > $(CI_LOGS)/bench-trap48.status ) & \
 	( $(MAKE) --no-print-directory ci-place > $(CI_LOGS)/ci-place.log 2>&1; echo $$? > $(CI_LOGS)/ci-place.status; \
 		( $(MAKE) --no-print-directory ci-early > $(CI_LOGS)/ci-early.log 2>&1; echo $$? > $(CI_LOGS)/ci-early.status ) & \
 		( $(MAKE) --no-print-directory check-floorplan-bad CHECK_ODB=$(BUILD)/ci/$(DESIGN).odb \
@@ -275,7 +278,7 @@ ci:
 		wait ) & \
 	wait; \
 	passed=0; failed=0; \
-	for step in ci-function ci-place ci-early check-floorplan-bad; do \
+	for step in ci-function bench-trap48 ci-place ci-early check-floorplan-bad; do \
 		echo "== $$step"; tail -15 $(CI_LOGS)/$$step.log; \
 		if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
 			echo "PASS $$step"; passed=$$((passed + 1)); \
