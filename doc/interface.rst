@@ -83,13 +83,18 @@ port is registered at the edge, with no logic between pin and flop, except
 ``ln_tx_ready``, which drives the hold enable of the ``ln_tx_*`` output
 registers directly.
 
-``rst_n`` must stay low for at least 100 ns with ``clk_fc16`` and
-``clk_odu`` running. During reset the core runs on ``clk_fc16`` so that
+``rst_n`` must stay low for at least 100 ns with ``clk_fc16``,
+``clk_fc32`` and ``clk_odu`` running. During reset the core runs on ``clk_fc16`` so that
 every core register sees reset edges, and after it the block changes to
 the MODE reset value (M32) by the sequence of a mode change.
 
 Client buses
 ------------
+
+``cl_tx_tag`` names the port of its slot in every cycle, valid or not.
+The ``cl_tx`` calendar phase holds while any port stays enabled. It may
+change after ``rst_n``, a mode change or a core restart, or once every
+port has been disabled.
 
 M16 calendar
 ~~~~~~~~~~~~
@@ -187,6 +192,8 @@ Two control blocks are made by the block itself:
 * Error block: type 1E and eight error control codes (1E hex in each 7-bit
   field).
 
+Each 7-bit control code is sent least significant bit first.
+
 A block with sync header 00 or 11, or a control block with any other type,
 is an invalid block.
 
@@ -233,8 +240,8 @@ the raw words, which is compared with the constant syndrome of PN-2112.
 * Lock: four matches in a row give lock. Eight uncorrectable codewords in
   a row drop it, and the hunt restarts at the next bit offset.
 * After a mode change into M16, a core restart or a port enable, the hunt
-  starts at offset 0 and tries the held offset next, then the offsets in
-  order. The held offset is that of the port's last lock. ``rst_n`` clears
+  starts at offset 0 and tries the held offset next, then the offsets 1,
+  2, 3 and on, so a held offset above 1 comes again in its turn. The held offset is that of the port's last lock. ``rst_n`` clears
   it to 0 and the hunt starts at offset 0. An offset of 0 or 1 is not
   tried twice.
 
@@ -278,6 +285,8 @@ word 0 only. Words of different tags may interleave freely.
 On ``ln_rx`` each port's words are taken from a word with ``sof`` on,
 after reset, a restart or a port enable. Earlier words of that port are
 dropped and counted. A later ``sof`` realigns the port to that word.
+Play-out then waits again for 16 queued words, and the superblocks due
+meanwhile are idle blocks counted in ``UNDERRUN``.
 
 513b superblock
 ~~~~~~~~~~~~~~~
@@ -296,6 +305,11 @@ coding.
   0 to 7 in bits 1 to 3 (bit 1 least significant) and the upper nibble of
   its type in bits 4 to 7. Its 56 bits D8 to D63 follow.
 
+A superblock on ``ln_rx`` that breaks these rules (F = 0 with a type
+nibble of 0, positions out of order, or a control chain past eight blocks)
+gives eight blocks of undefined content on ``cl_tx``. The superblocks after
+it are not affected.
+
 Queues and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -305,15 +319,19 @@ arrive before the mapper sees the bit fall, so the mapper may send on a
 high bit without losing a word. A held bit of one tag never stalls
 another. ``ln_rx_ready[7]`` follows the room in the response queue (four
 words). ``ln_rx_ready[6:4]`` and the bits of disabled ports are high, and
-their words are dropped. All bits are low while ``rst_n`` is low, during a
-mode change or restart, and until the core has left reset.
+their words are dropped. The ready bits and ``ln_tx_valid`` fall at the
+third ``clk_odu`` edge after ``rst_n`` falls. The ready bits stay low while
+``rst_n`` is low, during a mode change or restart, and until the core has
+left reset.
 
 ``ln_tx`` serves the non-empty port queues in turn, one word each, and
 sends a configuration response only in a cycle in which no port queue has
-a word, so requests never slow the ports. A disabled port sends nothing.
-The last word of a frame's superblock also carries the start of the next
-one, so while a port has lost lock its open frame waits on ``ln_tx`` and
-continues with the superblocks after relock. When an ingress queue has no room for the next
+a word, so requests never slow the ports. Responses therefore need the
+mapper to be ready for more than the ports' share of the cycles (see Rate
+and wander). A disabled port sends nothing. The last word of a frame's
+superblock also carries the start of the next one, so while a port has
+lost lock its open frame waits on ``ln_tx`` and continues with the
+superblocks after relock. When an ingress queue has no room for the next
 superblock, the rest of that frame is dropped and counted in ``FRDROP``,
 and the port restarts at the next frame. The mapper may then see a frame
 shorter than 65 words.
@@ -322,15 +340,26 @@ Rate and wander
 ~~~~~~~~~~~~~~~
 
 Ingress frames leave at the client rate, 54.5 Gb/s for the block, and the
-line bus gives 80 Gb/s. The mapper must average at least 69% ready.
+line bus gives 80 Gb/s, so the ports need 221 of every 320 ``clk_odu``
+cycles (69.06%). The mapper must hold ``ln_tx_ready`` high in at least 166
+of every 240 consecutive cycles, and no run of low cycles may be longer
+than 74 in M32 or 152 in M16. Configuration responses take the ready
+cycles that the ports leave.
 
 On egress the mapper delivers each port's superblocks at that port's
 client rate (one superblock per 32 core cycles a port in M16, one per 20
 in M32) and adapts the far end's rate before the line bus. After a port
-aligns to a frame mark, play-out starts once 16 words are queued. From
-there the queue absorbs plus or minus 13 words of wander (about 2.5
-superblocks). A superblock that is not complete when it is due is
-replaced by eight idle blocks and counted in ``UNDERRUN``. A full queue
+aligns to a frame mark, play-out starts once 16 words are queued.
+Against a schedule at the client rate that passes through the transfer of
+the port's 16th word, the queue absorbs 12 words early and 15 late in
+M16, and 9 early and 15 late in M32. A word sent earlier finds its ready
+bit low, and one sent later causes an underrun. A superblock that is not complete when it is due is
+replaced by eight idle blocks and counted in ``UNDERRUN``. The late
+superblock is played at the next due slot once it is complete, so each
+underrun moves play-out one superblock later, and the queue does not
+re-centre until the port realigns, restarts or is disabled. Until
+play-out starts, an enabled port sends idle blocks, which are not counted
+in ``UNDERRUN``. A full queue
 holds its ready bit low, and each ``clk_odu`` cycle in which a port word
 waits on a low ready bit is counted in ``LNHOLD``. The cycles in which a
 change or restart holds the line side in reset (steps 2 to 4 in Mode
@@ -446,6 +475,7 @@ ignored.
 
 * Port lock is codeword lock in M16. In M32 it is block alignment of ports
   0 and 1, and bits 6 and 7 are zero. A disabled port reads 0.
+* A CTRL write with both bits set runs one core restart.
 * MODE bit 0 names the mode to run. Writing a new mode starts a mode
   change. Writing only new port enables starts no change.
 * An RC count returns the events since the previous read of that same
@@ -487,13 +517,18 @@ bus.
 2. Reset the line side of both queues and, except for a line restart, the
    core datapath.
 3. Mode change only: switch the clock mux and wait until it reports the
-   new clock.
+   new clock. Leaving M16, the mux moves only after the core has reported
+   its reset and the Fire gate has closed.
 4. Hold the resets for at least 8 ``clk_odu`` cycles (more than four core
    cycles) and release them.
 5. When the core's release has come back through a synchronizer, release
    the line interface.
 
-STATUS bit 1 is set from step 1 until step 5 ends.
+STATUS bit 1 is set from step 1 until step 5 ends. Counted from the
+``clk_odu`` edge that takes the MODE or CTRL write on ``ln_rx`` to the edge
+at which the ready bits rise, a change to M16 takes 30 to 31 cycles, a
+change to M32 42 to 44 and a restart 24 to 25. The ready bits fall at the
+fourth edge after the write.
 
 .. list-table::
    :header-rows: 1

@@ -553,18 +553,34 @@ testbench has the runs below. Each prints ``BENCH PASS`` on success.
      - lock from an unknown bit and word offset
    * - mode_change
      - in-service change in mid-traffic, nonzero offset before and zero
-       after, resume within 2 us
+       after, resume within 2 us; a change and both restarts with
+       ``ln_tx_ready`` held low across them
    * - line_flow
-     - per-tag bursts, backpressure on both line buses, queue drop
+     - per-tag bursts, backpressure on both line buses, queue drop; a read
+       of ID whenever the response queue has room and no egress word is
+       due, for 20 us in each mode, at the full client rate with no cut
+       frame
    * - underrun
      - egress underrun and wander
    * - reset_pin, reset_core, reset_line
      - each reset alone in mid-traffic and an access in the first cycle
-       after it; ``LNHOLD`` across a line restart
+       after it; ``LNHOLD`` across a line restart; 40 line restarts in M16
+       and 20 in M32 with no frame cut
    * - standby
      - all ports off, count reads, a port enabled again
    * - config
-     - every register, unknown address and opcode, back-to-back requests
+     - every register, unknown address and opcode, back-to-back requests;
+       responses held on ``ln_tx`` across a change or restart, and count
+       reads taken just before one
+   * - m16_fire
+     - 30 calendar moves of one to three slots with every block checked,
+       and changes to M32 with no Fire event counted after them
+
+In every run a monitor checks that ``ln_tx`` holds its word while
+``ln_tx_ready`` is low. The testbench may not set TRAP_PAR, so ``make
+bench-trap48`` runs the M16 runs once more against a copy of the RTL whose
+default is 48, where the Fire read-out has no slack after a realign. CI
+runs it after the function checks.
 
 The scan shift, four-state reset, mode-switch, latency, skew, insertion,
 SLVT share, utilization and standby power are checked by the project's
