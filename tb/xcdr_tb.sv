@@ -586,6 +586,7 @@ module xcdr_tb;
       m16_tag <= 2'(port);
       m16_data <= fire_sources[port].next_word();
       ingress[port].arrival[(fire_sources[port].words - 1) % 8192] = now_ps() + longint'(fc16_ps / 2.0);
+      move_check(port);
     end else begin
       m16_valid <= 0;
       m16_tag <= 2'($urandom);
@@ -686,6 +687,29 @@ module xcdr_tb;
   function automatic void calendar_move(int slots);
     calendar_skip = slots;
     calendar_fill = 3;
+  endfunction
+
+  // CALENDAR MOVES AT A CODEWORD WORD
+  typedef struct {
+    int     port;                                      // port of the last word before the move
+    int     slots;
+    longint codeword;
+    int     word;                                      // move after this word of the codeword
+  } move_t;
+
+  move_t       move_plan[$];
+
+  function automatic void move_check(int port);
+    move_t next;
+    if (move_plan.size() == 0 || move_plan[0].port != port) return;
+    next = move_plan[0];
+    if (fire_sources[port].codewords > next.codeword) begin
+      fail($sformatf("calendar move after word %0d of codeword %0d of port %0d missed", next.word, next.codeword, port));
+      void'(move_plan.pop_front());
+    end else if (fire_sources[port].codewords == next.codeword && fire_sources[port].position >= 66 * (next.word + 1)) begin
+      calendar_move(next.slots);
+      void'(move_plan.pop_front());
+    end
   endfunction
 
   // WAITS
@@ -2065,27 +2089,94 @@ module xcdr_tb;
     end
   endtask
 
+  // Plans the codeword of a port that is read out across a calendar move and
+  // the one after it, whose burst, if any, stays out of words 30 and 31.
+  localparam int LATE_BURST = 0;                       // in the data bits of word 31
+  localparam int EDGE_BURST = 1;                       // across words 30 and 31
+  localparam int UNCORRECTABLE = 2;
+  localparam int ANY_BURST = 3;
+
+  function automatic void plan_move_codewords(int port, int kind);
+    int length = $urandom_range(11, 1);
+    case (kind)
+      LATE_BURST: fire_sources[port].plan_burst($urandom_range(2080 - length, 2046), length);
+      EDGE_BURST: begin
+        length = $urandom_range(11, 2);
+        fire_sources[port].plan_burst($urandom_range(2045, 2047 - length), length);
+      end
+      UNCORRECTABLE: fire_sources[port].plan_uncorrectable();
+      default: fire_sources[port].plan_burst($urandom_range(2112 - length), length);
+    endcase
+    length = $urandom_range(11, 1);
+    if ($urandom_range(2) == 0) fire_sources[port].plan_clean();
+    else fire_sources[port].plan_burst($urandom_range(1980 - length), length);
+  endfunction
+
+  // A move of one slot takes a slot from the port of the last word before it,
+  // and a move of three is a move back by one. The trap start of codeword n+1
+  // comes about 12 words into codeword n+2, with the last read of codeword n
+  // 2 cycles ahead of it at TRAP_PAR 48 and 3 at 40. A move of one slot after
+  // word 2 to 7 of codeword n+2 delays that read by 3 cycles, and round 5
+  // moves twice in a row, so codeword n+1 waits at 40 as well.
+  localparam int MOVE_ROUNDS = 6;
+  localparam int MOVE_FIRST_WORD = 2;
+  localparam int MOVE_LAST_WORD = 7;
+  int move_slots [MOVE_ROUNDS] = '{1, 2, 1, 3, 1, 1};
+  int move_kinds [MOVE_ROUNDS] = '{LATE_BURST, ANY_BURST, UNCORRECTABLE, ANY_BURST, EDGE_BURST, LATE_BURST};
+
   task automatic run_m16_fire();
     int aligned [4] = '{0, 0, 0, 0};
-    longint end_ps;
+    int corrected [4];
+    int uncorrectable [4];
+    longint codeword [4];
+    int order [8] = '{6, 1, 4, 3, 0, 7, 2, 5};
+    int realigns = 0;
+    int port;
+    int word;
+    int kind;
+    longint limit;
     tx_ready_mode = 0;
     codeword_word = 0;
     bring_up(0, 4'hF, aligned);
     wait_sync(4'hF, 3.0, "the change to M16");
     wait_ns(300.0);
 
-    // the client moves its calendar by one to three slots, every port keeps lock
-    for (int n = 0; n < 30; n++) begin
-      wait_ns(150.0 + $urandom_range(300));
-      calendar_move($urandom_range(3, 1));
+    // calendar moves late in a read-out
+    for (int p = 0; p < 4; p++) begin
+      corrected[p] = fire_sources[p].corrected;
+      uncorrectable[p] = fire_sources[p].uncorrectable;
+      codeword[p] = fire_sources[p].codewords + 1;
     end
+    for (int n = 0; n < 4 * MOVE_ROUNDS; n++) begin
+      port = (n + n / 4) % 4;
+      word = $urandom_range(MOVE_LAST_WORD, MOVE_FIRST_WORD);
+      for (int p = 0; p < 4; p++) begin
+        if (p == port && move_slots[n / 4] == 1) kind = move_kinds[n / 4];
+        else kind = $urandom_range(5) == 0 ? UNCORRECTABLE : ANY_BURST;
+        plan_move_codewords(p, kind);
+      end
+      move_plan.push_back('{port, move_slots[n / 4], codeword[port] + 2, word});
+      realigns++;
+      if (n / 4 == MOVE_ROUNDS - 1) begin
+        move_plan.push_back('{port, 1, codeword[port] + 2, word + 1});
+        realigns++;
+      end
+      for (int p = 0; p < 4; p++) codeword[p] += 2;
+    end
+    limit = now_ps() + 20_000_000;
+    while (move_plan.size() > 0 && now_ps() < limit) wait_ns(50.0);
+    if (move_plan.size() > 0) fail($sformatf("%0d calendar moves not made", move_plan.size()));
+    wait_planned();
     wait_ns(1000.0);
-    count_expect(REG_REALIGN, 30, "REALIGN");
+    count_expect(REG_REALIGN, realigns, "REALIGN");
     register_expect(REG_STATUS, 32'h0000_00F0);
     for (int p = 0; p < 4; p++) begin
-      count_expect(REG_CORR + 16'(p), 0, $sformatf("CORR%0d", p));
-      count_expect(REG_UNC + 16'(p), 0, $sformatf("UNC%0d", p));
+      corrected[p] = fire_sources[p].corrected - corrected[p];
+      uncorrectable[p] = fire_sources[p].uncorrectable - uncorrectable[p];
     end
+    read_fire_counts(order, corrected, uncorrectable);
+    $display("%0d realigns, CORR %0d %0d %0d %0d, UNC %0d %0d %0d %0d", realigns, corrected[0], corrected[1], corrected[2],
+             corrected[3], uncorrectable[0], uncorrectable[1], uncorrectable[2], uncorrectable[3]);
 
     // changes to M32 while corrections are in flight
     for (int n = 0; n < FIRE_MOMENTS; n++) fire_change(n, fire_moments[n]);
