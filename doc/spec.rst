@@ -573,14 +573,16 @@ testbench has the runs below. Each prints ``BENCH PASS`` on success.
        responses held on ``ln_tx`` across a change or restart, and count
        reads taken just before one
    * - m16_fire
-     - 30 calendar moves of one to three slots with every block checked,
-       and changes to M32 with no Fire event counted after them
+     - 24 calendar moves of one to three slots, each late in a port's
+       read-out, with bursts and uncorrectable codewords read across them,
+       every block and count checked; changes to M32 with no Fire event
+       counted after them
 
 In every run a monitor checks that ``ln_tx`` holds its word while
 ``ln_tx_ready`` is low. The testbench may not set TRAP_PAR, so ``make
 bench-trap48`` runs the M16 runs once more against a copy of the RTL whose
-default is 48, where the Fire read-out has no slack after a realign. CI
-runs it after the function checks.
+default is 48, where a single calendar move makes a read-out wait (at
+40 two moves in a row do). CI runs it after the function checks.
 
 The scan shift, four-state reset, mode-switch, latency, skew, insertion,
 SLVT share, utilization and standby power are checked by the project's

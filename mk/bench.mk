@@ -1,8 +1,8 @@
 # BENCH AT TRAP_PAR 48
 # The sign-off bench runs the RTL at its default TRAP_PAR and may not override it. The
-# requirements accept up to 48 trap positions, where a codeword's read-out has no slack
-# before the next codeword's search ends, so the M16 runs are built once more against a
-# copy of xcdr.v whose default is 48. A run passes as in sign-off: its last line is
+# requirements accept up to 48 trap positions, where one calendar move makes a
+# codeword's read-out overrun the next codeword's trap start, so the M16 runs are built
+# once more against a copy of xcdr.v whose default is 48. A run passes as in sign-off: its last line is
 # BENCH PASS, with no BENCH FAIL, $error or failed assertion.
 TRAP48       := $(BUILD)/trap48
 TRAP48_RUNS  ?= m16_fire m16_burst m16_lock mode_change reset_core reset_line
