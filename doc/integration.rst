@@ -189,6 +189,12 @@ included.
   in m16, register-file pins included), and the west ports meet hold
   against the pin clocks by 7.8 ps in m32 and 9.2 ps in m16
   (``check-pin-ports``).
+* The requirements give the client bank's tree at SS only (350 ps).
+  ``check-pin-ports`` takes it as 225.4 ps at FF, 64.4% of 350 ps, the
+  ratio of our own tree. The ``cl_tx`` hold margin falls one for one with
+  that figure and reaches zero at a client FF insertion of 231.1 ps in m32
+  and 231.9 ps in m16 on the layout of run r23. The client bank's owner
+  must confirm that its FF insertion stays below that.
 * ``clk_odu`` has only the 350 ps ceiling, because the east ports are
   budgeted against our arrival.
 * From release 1.1 the per-port stores sit behind 62 store gates
@@ -264,22 +270,38 @@ Reset and mode change
 ---------------------
 
 * ``rst_n`` is asynchronous and must stay low for at least 100 ns with
-  ``clk_fc16`` and ``clk_odu`` running. The core runs on ``clk_fc16``
-  during reset. The block leaves reset in M32 with all ports disabled, then
-  needs about 30 ``clk_odu`` cycles before its ready bits rise.
+  ``clk_fc16``, ``clk_fc32`` and ``clk_odu`` running. The core runs on
+  ``clk_fc16`` during reset. The block leaves reset in M32 with all ports
+  disabled, then needs about 38 ``clk_odu`` cycles before its ready bits
+  rise.
 * A mode change is commanded in service by a MODE write, which arrives as a
   configuration request on the line bus and is carried out in the
-  ``clk_odu`` domain. It takes 25 to 26 ``clk_odu`` cycles from the write to
-  the release of the ready bits. All ``ln_rx_ready`` bits are low while it
-  runs. ``ln_tx`` reads no port queue then but keeps sending configuration
-  responses, and a word it has already taken stays until the mapper takes
-  it. The sequence is given in the interface document (Sausalito-XCDR
-  interface, Mode change and restarts).
+  ``clk_odu`` domain. Counted from the ``clk_odu`` edge that takes the
+  write on ``ln_rx`` to the edge at which the ready bits rise, a change to
+  M16 takes 30 to 31 cycles, a change to M32 42 to 44 and a restart 24
+  to 25. All ``ln_rx_ready`` bits are low while it runs. ``ln_tx`` reads no
+  port queue then but keeps sending configuration responses, and a word it
+  has already taken stays until the mapper takes it. The sequence is given
+  in the interface document (Sausalito-XCDR interface, Mode change and
+  restarts).
 * STATUS bit 0 gives the active mode and bit 1 a change in progress. After
   the change the block takes the calendar phase from ``cl_rx_tag`` again,
-  and an M16 port at codeword alignment relocks in under 1 us. On r18's
-  final netlist the switch check saw 20 switches at random phase with the
-  shortest mux phase at 471 ps and traffic error-free again within 1,043 ns.
+  and an M16 port at codeword alignment relocks in under 1 us.
+* The resume time counts from the rise of the ready bits that ends the
+  change to the first correct superblock of every port, on ``ln_tx`` in the
+  switch check on the final netlist, and on both ``ln_tx`` and ``cl_tx`` in
+  the testbench on RTL. On r18's final netlist the switch check saw 20
+  switches at random phase with the shortest mux phase at 471 ps and
+  traffic error-free again within 1,043 ns.
+* The client PCS bank must send words of the new mode from 24 ``clk_odu``
+  cycles after the MODE write is taken at the latest, while the ready bits
+  are still low, and not before 15. The new core takes its calendar phase
+  from the first valid word after its reset, which ends 25.5 cycles after
+  the write at the earliest (38.2 for a change to M32), so an old-mode word
+  after that gives it a wrong phase and counts in ``REALIGN``. A new-mode
+  word before the old core's reset (13 cycles) may be counted in
+  ``REALIGN`` by the old core. The 2 us resume rests on the switch falling
+  in that window.
 
 Configuration
 -------------
@@ -294,9 +316,13 @@ Line side
 ---------
 
 * The mapper must deliver each port's egress superblocks at that port's
-  client rate and do the rate adaptation against the far end. The egress
-  queues absorb about 13 words of wander each way.
-* On ingress the mapper must be ready at least 69% of the time on average.
+  client rate and do the rate adaptation against the far end. Against a
+  schedule at the client rate through the transfer of a port's 16th word,
+  the egress queue absorbs 12 words early and 15 late in M16, and 9 early
+  and 15 late in M32.
+* On ingress the mapper must hold ``ln_tx_ready`` high in at least 166 of
+  every 240 consecutive ``clk_odu`` cycles (the ports need 69.06%), with
+  no run of low cycles longer than 74 in M32 or 152 in M16.
   A queue that fills cuts the frame in progress, so the mapper should drop
   ``ln_tx`` frames shorter than 65 words.
 
