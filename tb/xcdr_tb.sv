@@ -271,6 +271,7 @@ module xcdr_tb;
   bit          tx_gap_port0 = 0;
   bit          phase_taken = 0;                        // a valid cl_rx word has given the calendar phase
   bit [1:0]    lead_wait = 0;                          // M32 port waits for its first invalid slot
+  bit [1:0]    client_stop = 0;                        // M32 port stops at its next invalid slot
 
   assign cl_rx_data  = client_m32 ? m32_data : m16_data;
   assign cl_rx_tag   = client_m32 ? m32_tag : m16_tag;
@@ -623,6 +624,7 @@ module xcdr_tb;
     int port = slot % 2;
     int index = slot / 2;
     slot32++;
+    if (client_stop[port] && index == unit_gap[port]) client_on[port] = 0;
     if (client_on[port] && unit_sources[port] != null && index == unit_gap[port]) unit_started[port] = 1;
     if (client_on[port] && unit_sources[port] != null && unit_started[port] && index != unit_gap[port]) begin
       phase_taken = 1;
@@ -1710,6 +1712,7 @@ module xcdr_tb;
 
   task automatic run_reset_core();
     int offsets [4] = '{5, 3, 2, 1};
+    int aligned [4] = '{0, 0, 0, 0};
     longint end_ps;
     longint start_ps;
     longint limits [4];
@@ -1763,6 +1766,40 @@ module xcdr_tb;
     set_client_strict(1);
     wait_ns(500.0);
     register_expect(REG_STATUS, 32'h0000_00F0);
+
+    // M32 restarts with fresh client streams
+    set_gaps(2, 4);
+    mode_change(1, 4'b0011, aligned, end_ps);
+    check_resume(4'b0011, end_ps, 2.0, "the change to M32");
+    for (int n = 0; n < 4; n++) fresh_restart(10 * (n % 2), n / 2);
+    register_expect(REG_STATUS, 32'h0000_0031);
+  endtask
+
+  // The clients stop at their invalid slots once the ready bits fall and start
+  // new streams after they rise, the given port first, so no alignment from
+  // before the restart may shape the first superblocks. At the nominal
+  // clocks 10 clk_odu cycles are 17 core cycles, so writes taken at cycle 0
+  // and 10 of 20 meet the calendar at opposite slot parities.
+  task automatic fresh_restart(int phase, int first);
+    longint end_ps;
+    wait_line_idle();
+    while (odu_cycle % 20 != phase) @(negedge clk_odu);
+    fork
+      begin
+        wait (hold_seen);
+        client_stop = 2'b11;
+      end
+    join_none
+    core_restart(1, 4'b0011, end_ps);
+    client_stop = 0;
+    lead_arm(2'b11, 0);
+    start_client(first, 1, 0);
+    wait (phase_taken);
+    start_client(1 - first, 1, 0);
+    wait_sync(4'b0011, 2.0, "the core restart with fresh client streams");
+    for (int p = 0; p < 2; p++)
+      if (lead_wait[p] || ingress[p].lead_index >= 0)
+        fail($sformatf("port %0d: no superblock after block alignment following the core restart", p));
   endtask
 
   task automatic run_reset_line();
