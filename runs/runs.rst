@@ -300,3 +300,13 @@ Area is the instance count and the utilization of the core.
      - 0 (ECO route); closing route gave up with 266 markers
      - 75,621 cells after synthesis
      - first 1.1 build to its verdict in one command, 4 h 32 min; closing edits given up after DRT-1231 and 266 markers, so m32 stayed at the ECO route's -10.4 ps; slew at 52 pins of net5145 and a TIEHI net; own checks 10 of 10; 64.72 mW (runs/r24_build.rst)
+   * - r25
+     - empty build folder, make signoff THREADS=12 DRT_THREADS=14 on a clean clone of ce33dff (five RTL repairs, a tie cell a load)
+     - route stage; ECO stage under way at the end of the session
+     - routed +13.8 / -43.0 / +341.4
+     - m16 -107.7
+     - routed +9.3 / -0.9 / -0.9
+     - 0
+     - 0 (route stage)
+     - 76,440 cells after synthesis
+     - first build of the repaired RTL; tie nets one load each; m16 misses by 43.0 ps and the test-enable trees by up to 84 ps of slew before the ECO stage (runs/r25_repairs.rst)

@@ -16,54 +16,56 @@ Release 1.0's routed layout is [runs/xcdr_final.png](runs/xcdr_final.png).
 
 ## Status
 
-Release 1.1 is under way: the per-port stores of the gearboxes and
-transcoders sit behind clock gates of their own (specification, Store
-gates), to bring the M32 workload under 75.0 mW at TT from release 1.0's
-86.5 mW, with function, outline, pins and every 1.0 target unchanged. It
-is not released and not tagged.
+The design on main is release 1.0 with two changes: the per-port stores
+of the gearboxes and transcoders sit behind clock gates of their own
+(specification, Store gates), which took the M32 workload from 86.5 mW to
+64.72 mW at TT in runs r23 and r24, and five RTL repairs
+([runs/r25_repairs.rst](runs/r25_repairs.rst)):
 
-Run r24 ([runs/r24_build.rst](runs/r24_build.rst)) is the latest 1.1
-build: `make signoff THREADS=8 DRT_THREADS=14` from an empty build folder
-on a clean clone of e788279, fast-forwarded to 54d32a8 and then 3744238
-while its route stage ran (both change only `flow/eco.tcl`, which the
-earlier stages do not read). It ran to its verdict in one command, 4 h
-32 min, with nothing stopped or restarted; its build inputs are those of
-3744238. Its sign-off run read **SIGNOFF FAIL**: 25 checks passed; slack
-failed (m32 setup -10.4 ps at SS) and electrical failed (slew over 320 ps
-at 52 pins of `net5145` and a TIEHI net to `u_ck_mux` resets). The store
-test-enable slew of r23 is gone. All 10 own checks pass, each failing on
-its planted fault; check-clocks passes. Power 64.72 mW, as r23.
+- a word waiting on `ln_tx` is kept through a change or restart, and
+  every request taken is answered (only `rst_n` resets `ln_tx`);
+- the port queues go onto `ln_tx` ahead of configuration responses, so a
+  steady request stream no longer cuts ingress frames;
+- the ingress queue has room in the first cycle after every reset of its
+  write side, so a line restart no longer drops a frame;
+- a codeword trapped while the previous read-out runs waits for it, so a
+  calendar realign no longer cuts the Fire read-out at TRAP_PAR 48;
+- no Fire event is counted in M32, and the Fire units are reset before
+  their gate closes on a change to M32 (which now takes 42 to 44
+  `clk_odu` cycles from the write to the ready bits, against 29 to 31).
 
-The cause of the m32 miss is the closing stage: its last round had to
-route, the incremental route stopped on DRT-1231, the full route that
-followed ended with 266 markers, and the round gave its edits up, which
-left the ECO route's -10.4 ps. The commit after r24's records makes the
-closing stage swap-only rounds with no route. On r23's final database such
-a round took m32 from +0.26 to +15.2 ps, as extracted afterwards (trial
-T8). On r24's final database the session estimated m32 at +13.5 ps and
-m16 at +13.8 ps (trial T9); that database was not extracted after the
-swaps. The ECO rounds now run `repair_design` after the setup repair, for
-the slew of `net5145`. Neither change has been through a build. The
-TIEHI net's slew is not explained.
+Each repair has a test in the project's testbench that fails on the RTL
+of commit 4c1beb4 and passes now; `make bench-trap48` runs the M16 runs
+at TRAP_PAR 48 as well, in CI. On commit bbf032e the function checks
+pass: bench 18 of 18 items, coverage, mutants all draw 27 of 30 and
+control draw 19 of 20.
 
-What stays open for release 1.1:
+Run r25 ([runs/r25_repairs.rst](runs/r25_repairs.rst)) is the first
+build of the repaired RTL: `make signoff THREADS=12 DRT_THREADS=14` on a
+clean clone of ce33dff with an empty build folder. It reached the routed
+database in 2 h 41 min with no overflow and no routing violation. Routed,
+before the ECO stage, setup at SS reads +13.8 / -43.0 / +341.4 ps and
+hold at FF +9.3 / -0.9 / -0.9 ps (m32 / m16 / shift), and the test-enable
+trees read up to 404.2 ps of slew; the ECO stage mends these. The session
+ended in its ECO stage, so r25 has no final database and no sign-off
+verdict yet. Its build inputs are those of this README's commit, whose
+later changes touch only the testbench, documents and records.
 
-- SIGNOFF PASS from one clean `make signoff`: r24 failed on m32 setup and
-  slew (above); the fixes are not yet built.
-- The `--release` run, the release notes and the tag `v1.1`.
-- Clock insertion: the ECO route moves the latest register-file pin 4 to
-  5 ps later after the clock round's trim (r23 350.5 ps in m16, over the
-  limit; r24 inside it). This is not changed, since the closing clock
-  round that corrected it needed a route.
+Neither the gated design nor the repaired one is signed off. The last
+builds, r23 and r24, read SIGNOFF FAIL (r23 on slew at the store
+test-enable tree, r24 on m32 setup -10.4 ps and slew at `net5145` and a
+TIEHI net), and the fixes committed after them (closing rounds by
+threshold swaps alone with no route, `repair_design` after the ECO setup
+repair, a tie cell for each tie load) are first built in r25.
 
-The figures in the table below are still r23's (run r23,
-[runs/r23_build.rst](runs/r23_build.rst)). r24's differ in m32 setup
-(-10.4 ps), m16 setup (+9.3 ps), hold (+7.8 / +7.8 / +7.3 ps), the slew
-items (above) and check-clocks (passes). Its `--record` figures were not
-committed: runs/signoff.csv is r23's.
-
-Figures of r23 come from its sign-off run and own checks on the final
-database (build inputs of commit 991dfa7); release 1.0's from r18b.
+The figures in the table below are r23's (run r23,
+[runs/r23_build.rst](runs/r23_build.rst)), the last build whose figures
+were recorded whole. r24's differ in m32 setup (-10.4 ps), m16 setup
+(+9.3 ps), hold (+7.8 / +7.8 / +7.3 ps), the slew items (above) and
+check-clocks (passes). runs/signoff.csv is r23's. None of these builds
+has the repairs. Figures of r23 come from its sign-off run and own
+checks on the final database (build inputs of commit 991dfa7); release
+1.0's from r18b.
 
 | target | limit | release 1.1 candidate, r23 | release 1.0, r18b |
 |---|---|---|---|
@@ -79,7 +81,7 @@ database (build inputs of commit 991dfa7); release 1.0's from r18b.
 | utilization at floorplan | 54% (1.0 outline kept) | 49.4% | 53.5% |
 | clock skew, m16 and m32 | at most 80 ps | 41.0 ps (clk_fc32, clk_fc16 with the register-file pins), 29.0 ps (clk_odu) | 33.5 and 30.6 ps |
 | insertion at SS | at most 350 ps, core clock 300 to 350 | **missed**: clk_fc16 309.4 to 350.5 ps (register-file pin), clk_fc32 308.2 to 349.3 ps; clk_odu 180.1 to 209.2 ps | 307.2 to 343.5 ps |
-| west ports against the pin clocks | 0 ps | cl_tx hold +5.7 ps (m32), +6.5 ps (m16) | +7.8 and +9.2 ps |
+| west ports against the pin clocks | 0 ps | cl_tx hold +5.7 ps (m32), +6.5 ps (m16), with the client bank's tree taken as 225.4 ps at FF (64.4% of its 350 ps, the ratio of our own tree; the requirements give no FF figure); hold reaches zero at a client FF insertion of 231.1 ps (m32) and 231.9 ps (m16) | +7.8 and +9.2 ps |
 | SLVT share | at most 35% | 6.95% of cells (6,266), 7.5% of area | 6.5% |
 | standby standard-cell power | at most 15% of M32 load | 9.1% (2.73 mW against 30.07 mW) | 5.1% |
 | mode switching, 20 switches | phases at least 470 ps, resume within 2 us | 471 ps, 1,043 ns | same |
@@ -90,15 +92,16 @@ database (build inputs of commit 991dfa7); release 1.0's from r18b.
 | clock slew at TT | at most 60 ps | 26.0 ps | 28.6 ps |
 | static IR drop per rail | at most 2.5% | VDD 2.11%, VSS 2.27% (64.7 mW) | VDD 2.28%, VSS 2.43% (86.5 mW) |
 
-The ECO stage now routes every net again from its guides (commit
-748ef12): incremental ECO routes had stopped on DRT-1231 at scan pins of
-unchanged flops (r14, r15, r22, trials on r20's database), and a full
-route of r22's edits ran clean (trial T1). A full route draws the wires
-again, which left m32 at -13.2 ps on 66 endpoints, so the closing rounds
-mend setup by threshold swaps alone, whose layouts are identical, so
-that only the swapped cells' nets need routing again (13 swaps in trial
-T2; one in m16 and one in m32 in r23, whose four nets the last closing
-round routed).
+The ECO stage routes every net again from its guides (commit 748ef12):
+incremental ECO routes had stopped on DRT-1231 at scan pins of unchanged
+flops (r14, r15, r22, trials on r20's database), and a full route of
+r22's edits ran clean (trial T1). A full route draws the wires again,
+which left m32 at -13.2 ps on 66 endpoints in r23 and -10.4 ps in r24,
+so the closing rounds mend setup by threshold swaps alone (commit
+4c1beb4). A first session chooses the swaps on the routed wires, and a
+second applies them with nothing else loaded, so every wire stays and no
+route follows (trial T8 on r23's final database: m32 from +0.26 to +15.2
+ps, extracted afterwards). r25 is the first build with it.
 
 Release 1.0 is commit fbbe2a9, tagged `v1.0` (release notes in
 [doc/release.rst](doc/release.rst)). It is rebuilt from its tag with
@@ -139,10 +142,11 @@ the release in [runs/r18_release.rst](runs/r18_release.rst).
 The RTL is frozen at commit 1fc0bdf apart from TRAP_PAR, whose default
 went from 48 to 40 (commit d175651): the value nearest the cell estimate
 that meets both the 232-cycle bound and the testbench's line latency (36
-fails the latter, run r15a), and apart from the store gates of release
-1.1 (commit 502fa0d), whose reason is the power goal. A later change to
-`rtl/` needs a reason from a report, a review or a failing test, written
-in its commit.
+fails the latter, run r15a), the store gates (commit 502fa0d), whose
+reason is the power goal, and the five repairs above (commits d7ae360,
+fb821f0, 3fd25a0, b62dc90, 5f0888a and 091841f), each with a test that
+failed before it. A later change to `rtl/` needs a reason from a report,
+a review or a failing test, written in its commit.
 
 ## Tools
 
@@ -174,34 +178,31 @@ minutes on the slower machine of run r18.
 ## Full build and sign-off
 
 ```
-make signoff THREADS=8 DRT_THREADS=14
+make signoff THREADS=12 DRT_THREADS=14
 ```
 
 It builds synthesis, floorplan, placement (with the scan-enable and
-scan-mode trees), the clock tree (tree, scan clock balance, insertion trim,
-repairs in m32, m16, shift and m32 again), routing (global route and
-repair in m16, shift and m32, then detailed routing), the ECO rounds (clock
-window, then m16, shift and m32, each skipped when there is nothing to
-mend; nets that a round leaves unrouted are timed on the placement
-estimate; after the last round every net is routed again from its
-guides, and a route counts only with no marker left), the closing rounds
-(clock window, shift, m16 and m32 once more on the ECO rounds' routed and
-extracted result; setup is mended by threshold swaps alone, which keep
-every wire, hold only where it is missed, and the last round routes what
-the others changed, incrementally first) and the finish stage (fill, database, DEF, netlist, GDS, SPEF
-and the layout picture) into `build/xcdr/`. It then runs `signoff run
-signoff/xcdr.toml --record` whole and, beside it, the hand-off views
-(`make views` and their planted fault) and every own check with its
-planted fault, three at a time. The command's verdict is in
-`build/xcdr/signoff.log`, the own checks' in
-`build/xcdr/checks/summary.txt`, and each check's figures in
+scan-mode trees and a tie cell for each tie load), the clock tree (tree,
+scan clock balance, insertion trim, repairs in m32, m16, shift and m32
+again), routing (global route and repair in m16, shift and m32, then
+detailed routing), the ECO rounds (clock window, then m16, shift and m32,
+each skipped when there is nothing to mend; nets that a round leaves
+unrouted are timed on the placement estimate; after the last round every
+net is routed again from its guides, and a route counts only with no
+marker left), the closing rounds (m16 and m32 on the ECO rounds' routed
+and extracted result, by threshold swaps alone with no route) and the
+finish stage (fill, database, DEF, netlist, GDS, SPEF and the layout
+picture) into `build/xcdr/`. It then runs `signoff run signoff/xcdr.toml
+--record` whole and, beside it, the hand-off views (`make views` and
+their planted fault) and every own check with its planted fault, three at
+a time. The command's verdict is in `build/xcdr/signoff.log`, the own
+checks' in `build/xcdr/checks/summary.txt`, and each check's figures in
 `build/xcdr/checks/NAME/result.txt`. A stage reruns when the content of
-its inputs changes. On 15 cores the stages to the final database took
-3 h 50 min in run r23 (release 1.1 candidate, with trials beside it) and
-its sign-off step 58 minutes; they took about 4.6 hours in run r17 (two ECO routes of about 30 minutes each among
-them), and the sign-off step about 70 minutes. On the slower machine of
-runs r18 and r18b the stages took about eight and a half hours and the sign-off step
-94 minutes, its m32 timing sessions the longest part.
+its inputs changes. Release 1.0 was built with `THREADS=8`; r25 is the
+first build with 12. On 15 cores a whole `make signoff` took 4 h 32 min
+in run r24 (3 h 49 min to the final database). On the slower machine of
+runs r18 and r18b the stages took about eight and a half hours and the
+sign-off step 94 minutes, its m32 timing sessions the longest part.
 
 | own check | target | plan review finding |
 |---|---|---|
@@ -223,11 +224,14 @@ unless named):
 
 - Specification, interface, review table (R1 to R14, S1 to S5) and
   integration notes with the exception table of the three modes.
-- Full RTL of every unit, TRAP_PAR 40.
-- Testbench and reference model: all 11 runs pass on the RTL, and they
-  passed in `signoff`'s gatesim in r18b. Coverage and mutants pass (all
-  draw 26 of 30, control draw 19 of 20); 5 mutants survive and are
-  argued below. Two checks added after r17 catch
+- Full RTL of every unit, TRAP_PAR 40, with the five repairs of r25
+  (Status).
+- Testbench and reference model: all 12 runs pass on the RTL (bench 18 of
+  18 items, coverage, mutants all draw 27 of 30 and control draw 19 of
+  20), and `make bench-trap48` passes its six runs at
+  TRAP_PAR 48. The 11 runs of release 1.0 passed in `signoff`'s gatesim
+  in r18b; gatesim has not run on the repaired RTL. The surviving mutants
+  are argued below. Two checks added after r17 catch
   the former survivors in the resets of the `ig_in` word count and the
   `ln_rx` valid flag: the first M32 superblock after block alignment
   (an error block paired with the next 257b block), and LNHOLD across a
@@ -265,19 +269,11 @@ unless named):
 
 Open:
 
-- Release 1.1 (see Status): r23 met the power goal (64.72 mW) with an
-  unchanged abstract, but read SIGNOFF FAIL on the slew of the store
-  test-enable tree and missed the 350 ps insertion limit by 0.5 ps at a
-  register-file clock pin in m16; m32 setup is +0.26 ps. Fixes for the
-  first two are committed after r23's records and have not been built. The `--release`
-  run, the release notes and the tag wait on one clean `make signoff`
-  that passes.
-- Run time: a clean `make signoff` is to take under five hours. r23 took
-  4 h 48 min to its verdict (3 h 50 min to the final database, 58 minutes
-  of sign-off), against 7 h 55 min for release 1.0 on another machine of
-  this kind; but r23 was restarted once and its sign-off step started
-  again by hand (runs/r23_build.rst), and the fixes above add a clock
-  round and the route of its nets to the closing rounds.
+- Sign-off of the repaired, gated design in m32, m16 and shift with every
+  target: r25 (Status) is its first build. Until one `make signoff` reads
+  SIGNOFF PASS with every own check, the design is not signed off; r23
+  and r24, without the repairs, read SIGNOFF FAIL.
+- The release notes and a release tag wait on that run.
 - The locked `cl_*` port entries time the west ports from the block's own
   mean arrival, where the requirements time them to the pin clocks with
   the client bank's 350 ps tree. check-pin-ports stands in and passes
@@ -289,18 +285,36 @@ Open:
 
 Known weaknesses (not in `signoff/pending`):
 
-- `make signoff` has not run from an empty build folder to its verdict
-  in one uninterrupted command. r17 was continued after the closing
-  rounds were added (see runs/r17_closure.rst); r18 was resumed once at
-  the ECO stage from its stamps, and its sign-off step ran again, as
-  r18b, after `patience = 3` was set. DRT-1231 in an ECO route stopped
-  r14 and r15, did not come up in r17 or r18, and stopped a trial ECO
-  route on r20's database twice, each time at a scan pin of a flop that no
-  round had changed. Its cause inside the router is not found. The ECO
-  route now routes every net again from its guides (clean in trial T1 and
-  in r23); the closing rounds' route is incremental first and may still
-  meet it, and then routes every net again, which draws new wires after
-  the last timing round (runs/r23_build.rst).
+- DRT-1231 in an ECO route stopped r14, r15 and r24's closing route, and
+  a trial ECO route on r20's database twice, each time at a scan pin of a
+  flop that no round had changed. Its cause inside the router is not
+  found. The ECO route routes every net again from its guides (clean in
+  trial T1, r23 and r24), and the closing rounds no longer route.
+- A response waits for a cycle in which no port queue has a word. At the
+  least ready share the interface allows (166 of 240 cycles) the ports use
+  nearly every ready cycle, so responses then come slowly; with the mapper
+  always ready a response waited at most 11 cycles (M32) and 18 (M16) in
+  simulation.
+- The ingress queue's `rsof` has no reset: a word that `ln_tx` has landed
+  keeps its frame mark through the queue's reset. It is unknown in a
+  four-state simulation until the first read, and only read with a landed
+  word.
+- The testbench switches the client to the new mode at the MODE write,
+  before the window that the integration notes now give (15 to 24 cycles
+  after the write). After a change to M32 the old core then counts 1 to 3
+  realignments in most changes; the bench does not read REALIGN after a
+  change. Its time stamps are whole nanoseconds under Verilator, since
+  `$realtime` is rounded before it is scaled.
+- The egress wander figures in M32 vary with the schedule's alignment (9
+  to 11 words early, 15 to 17 late over 160 alignments); the documents give
+  the least. They come from the RTL with ideal synchronizers, as do the
+  change spans, where metastability can add a cycle.
+- A change to M32 takes 13 cycles longer than before the repairs, since
+  the sequence waits for the core to report its reset before it closes
+  the Fire gate, and keeps eight cycles between the gate and the mux.
+- After a lost lock, the last read of a read-out that had waited could
+  take the slot of the first read of the new hunt, which would delay the
+  relock only. A monitor counted none in any run.
 - r23 is not one uninterrupted `make signoff`: it was restarted at the
   ECO stage on 748ef12, a file changed under it before its closing
   rounds, and its sign-off step's three sub-makes, finding the ECO
@@ -353,7 +367,9 @@ Known weaknesses (not in `signoff/pending`):
   superblock stores dominate.
 - The latency margin at TRAP_PAR 40 is 9 cycles to the queue write and
   about 8 cycles (9.8 ns) to the testbench's `ln_tx` limit, on one seed.
-- Five surviving mutants are argued by reasoning, not proved:
+- Four mutants survive the sign-off draws (all draw: `ig_in` 9, `core_cnt`
+  17, `eg_ungear` 31; control draw: `eg_ungear` 108), argued by reasoning,
+  not proved:
   - Bit 14 of the count read path in `core_cnt` (CORR0 to CORR3, UNC0
     and UNC1) shows only after 16,384 codewords on one port between two
     reads: 2,097,152 `clk_fc16` cycles or 2.47 ms. The bench simulates
@@ -365,18 +381,11 @@ Known weaknesses (not in `signoff/pending`):
     which is outside the interface. Even then the extra block comes at
     least 16 cycles after the one before, so the descrambler flags it as
     an error block.
-  - `ig_lock` setting its first flag on clear: the flag is read only when
-    a codeword finishes in lock, and gaining lock sets it anyway.
   - The egress ungearbox's round robin turned into a fixed order changes
     only which of two ports asking in the same cycle is read first. Each
     port has at most one read in flight and a superblock's time for five
-    reads, and the port traces of all 11 runs are the same cycle for
+    reads, and the port traces of release 1.0's 11 runs were the same cycle for
     cycle with and without it.
-  - `eg_xcode`'s `part3 == j` stuck at 1 for block 2 of the 257b coder:
-    block 2 is written at part 2 of every unit and read at part 3, and no
-    write to that port's entry falls in between. This was the release 1.0
-    draw. On the gated RTL of 502fa0d the control draw has a different
-    fifth survivor:
   - `eg_ungear` resetting its write-stage valid flag to 1 instead of 0:
     during reset the stage writes one garbage word into chunk 0 of port
     0's holding register (the sort stage's port and word are 0 then), and
