@@ -565,7 +565,8 @@ testbench has the runs below. Each prints ``BENCH PASS`` on success.
    * - reset_pin, reset_core, reset_line
      - each reset alone in mid-traffic and an access in the first cycle
        after it; ``LNHOLD`` across a line restart; 40 line restarts in M16
-       and 20 in M32 with no frame cut
+       and 20 in M32 with no frame cut; M32 core restarts with fresh client
+       streams, each port's first superblock after alignment checked
    * - standby
      - all ports off, count reads, a port enabled again
    * - config
