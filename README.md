@@ -48,8 +48,9 @@ before the ECO stage, setup at SS reads +13.8 / -43.0 / +341.4 ps and
 hold at FF +9.3 / -0.9 / -0.9 ps (m32 / m16 / shift), and the test-enable
 trees read up to 404.2 ps of slew; the ECO stage mends these. The session
 ended in its ECO stage, so r25 has no final database and no sign-off
-verdict yet. Its build inputs are those of this README's commit, whose
-later changes touch only the testbench, documents and records.
+verdict yet. Its build inputs are those of ce33dff, which the later
+commits leave unchanged: they touch only the testbench, the documents
+and the records.
 
 Neither the gated design nor the repaired one is signed off. The last
 builds, r23 and r24, read SIGNOFF FAIL (r23 on slew at the store
@@ -162,18 +163,18 @@ make ci
 ```
 
 It runs two chains side by side: `signoff run signoff/xcdr.toml --only
-lock,design,bench,coverage,mutants` on 8 jobs, and the flow through global
-placement (failing on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), followed by `signoff
-run --early` on the placed database and the floorplan and scan check on a
-broken copy, which must fail. The gate places without the timing-driven
-mode (`scripts/ci_place.tcl` wraps `flow/place.tcl`), since it judges no
+lock,design,bench,coverage,mutants` on 8 jobs followed by `make
+bench-trap48` (the M16 runs against a copy of the RTL with TRAP_PAR 48),
+and the flow through global placement (failing on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), followed by `signoff run --early` on the placed
+database and the floorplan and scan check on a broken copy, which must
+fail. The gate places without the timing-driven mode
+(`scripts/ci_place.tcl` wraps `flow/place.tcl`), since it judges no
 slack; the full build's placement is timing-driven. Each step's log is in
 `build/xcdr/ci-logs/`. `.ci/run` calls it. On a clean clone of commit
-61a0fd8, with an empty HOME, it passed 4 of 4 in 18 minutes beside a full
-build's detailed route (14 threads); before the placement change it took
-29 minutes. On a clean clone of fbbe2a9 it passed 4 of 4 in about 25
-minutes on the slower machine of run r18.
+bbf032e, with an empty HOME, it passed 5 of 5 in 14 minutes beside run
+r25's detailed route.
 
 ## Full build and sign-off
 
