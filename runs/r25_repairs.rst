@@ -192,6 +192,18 @@ the capturing Fire leaf's (355.3 against 284.2 ps). The test-enable trees
 read up to 404.2 ps of slew (``store_se0_l2_4/A``) and ``scan_mode_l1_*``
 up to 371.3 ps, which the ECO stage's shift round sizes.
 
-The ECO stage began at 05:37. The session ended before it finished, so
-this run has no closing rounds, final database or sign-off verdict yet;
-the same command in the same clone resumes it from its stamps.
+The ECO stage began at 05:37. Its rounds, each on the estimate for the
+nets it leaves unrouted:
+
+* clocks: 13 nets touched;
+* m16: -19.3 ps before the edits (-43.0 ps on the routed SPEF), 13 nets
+  touched;
+* shift: hold -8.0 ps before the edits, 52 test-enable pins over 300 ps,
+  302 nets touched;
+* m32: +27.2 ps before the edits, nothing to mend; then the full route of
+  every net from its guides, 26,556 violations after its first pass
+  (06:15).
+
+The session ended during that route, so this run has no ECO result,
+closing rounds, final database or sign-off verdict yet; the same command
+in the same clone resumes it from its last stamp (the route stage).

@@ -302,7 +302,7 @@ Area is the instance count and the utilization of the core.
      - first 1.1 build to its verdict in one command, 4 h 32 min; closing edits given up after DRT-1231 and 266 markers, so m32 stayed at the ECO route's -10.4 ps; slew at 52 pins of net5145 and a TIEHI net; own checks 10 of 10; 64.72 mW (runs/r24_build.rst)
    * - r25
      - empty build folder, make signoff THREADS=12 DRT_THREADS=14 on a clean clone of ce33dff (five RTL repairs, a tie cell a load)
-     - route stage; ECO stage under way at the end of the session
+     - route stage; the ECO stage's full route under way at the end of the session
      - routed +13.8 / -43.0 / +341.4
      - m16 -107.7
      - routed +9.3 / -0.9 / -0.9

@@ -47,8 +47,9 @@ database in 2 h 41 min with no overflow and no routing violation. Routed,
 before the ECO stage, setup at SS reads +13.8 / -43.0 / +341.4 ps and
 hold at FF +9.3 / -0.9 / -0.9 ps (m32 / m16 / shift), and the test-enable
 trees read up to 404.2 ps of slew; the ECO stage mends these. The session
-ended in its ECO stage, so r25 has no final database and no sign-off
-verdict yet. Its build inputs are those of ce33dff, which the later
+ended in the ECO stage's full route, after its m16 and shift rounds had
+made their edits, so r25 has no final database and no sign-off verdict
+yet. Its build inputs are those of ce33dff, which the later
 commits leave unchanged: they touch only the testbench, the documents
 and the records.
 
