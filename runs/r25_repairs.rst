@@ -204,6 +204,7 @@ nets it leaves unrouted:
   every net from its guides, 26,556 violations after its first pass
   (06:15).
 
-The session ended during that route, so this run has no ECO result,
+The run was stopped during that route at 06:19, at the end of the
+session, so it has no ECO result,
 closing rounds, final database or sign-off verdict yet; the same command
 in the same clone resumes it from its last stamp (the route stage).

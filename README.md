@@ -46,10 +46,10 @@ clean clone of ce33dff with an empty build folder. It reached the routed
 database in 2 h 41 min with no overflow and no routing violation. Routed,
 before the ECO stage, setup at SS reads +13.8 / -43.0 / +341.4 ps and
 hold at FF +9.3 / -0.9 / -0.9 ps (m32 / m16 / shift), and the test-enable
-trees read up to 404.2 ps of slew; the ECO stage mends these. The session
-ended in the ECO stage's full route, after its m16 and shift rounds had
-made their edits, so r25 has no final database and no sign-off verdict
-yet. Its build inputs are those of ce33dff, which the later
+trees read up to 404.2 ps of slew; the ECO stage mends these. The run was
+stopped at the end of the session in the ECO stage's full route, after
+its m16 and shift rounds had made their edits, so r25 has no final
+database and no sign-off verdict yet. Its build inputs are those of ce33dff, which the later
 commits leave unchanged: they touch only the testbench, the documents
 and the records.
 
