@@ -204,7 +204,94 @@ nets it leaves unrouted:
   every net from its guides, 26,556 violations after its first pass
   (06:15).
 
-The run was stopped during that route at 06:19, at the end of the
-session, so it has no ECO result,
-closing rounds, final database or sign-off verdict yet; the same command
-in the same clone resumes it from its last stamp (the route stage).
+The run was stopped during that route at 06:19, at the end of a session.
+
+Resumed build
+-------------
+
+In the next session the clone was fast-forwarded from ce33dff to 643d3a9,
+whose later commits change the testbench, the documents, the records and
+``mk/bench.mk``, none of them a stage input, and the same command was run
+again in the same clone at 06:30:17. Make found every stamp up to the route
+stage unchanged and began the ECO stage again from its first round; it
+made the same edits:
+
+* clocks: setup +13.8 ps, hold 0.0 ps before the edits, 13 nets touched
+  (5 min 12 s);
+* m16: -19.3 ps before the edits; repair_design buffered 2 nets for slew,
+  repair_timing resized 5 cells (4 of them threshold swaps) and added one
+  buffer, +18.0 ps on the estimate; 13 nets touched (4 min 22 s);
+* shift: hold -8.0 ps before the edits, 302 nets touched (2 min 53 s);
+* m32: +27.2 ps, nothing to mend; the full route from the guides took
+  50 min 39 s on 14 threads: 26,556 violations after the first pass, 4
+  from the third on, none at the end.
+
+Closing rounds, by threshold swaps on the routed and extracted result:
+
+* m16: +5.8 ps before, 2 cells swapped, +12.4 ps after (nets of the
+  swapped cells on the estimate); every wire kept (90,879 nets with wires
+  before and after);
+* m32: +24.1 ps, no pin over the slew limit, nothing to mend.
+
+The finish stage's reports (``final/timing_*.rpt``): setup at SS +24.1 /
++12.4 / +341.5 ps and hold at FF +8.5 / +8.5 / +7.5 ps (m32 / m16 /
+shift). The sign-off step started at 07:56 and the command ended at
+08:37:58 with status 0, 2 h 7 min 42 s after the resume; the two parts
+of the run took 5 h 38 min together.
+
+Sign-off
+--------
+
+``signoff run signoff/xcdr.toml --record`` (signoff 1.6d, 12 jobs) on the
+final database read **SIGNOFF PASS**: 27 checks passed; lock (no locked
+limits beside the clone), frozen, antenna (the kit has no antenna rules),
+rebuilt, levels, faults and record (figures written, not compared) were
+not applicable. Its figures are in ``runs/signoff.csv``.
+
+* slack 63 of 63: setup at SS m32 +24.1 ps (``mode_m32_reg`` to
+  ``u_eg_scr.state[159]_reg``), m16 +12.4 ps (``es_port[0]_reg`` to
+  ``fe_data[57]_reg``), shift +341.5 ps; hold at FF m32 and m16 +8.5 ps
+  (``u_ig_gear.shift[6]_reg`` to ``u_igf0/wmask_in[3]``), shift +7.5 ps
+  (a scan input). The worst paths are in ``runs/r25_worst_paths.txt``.
+* electrical 19 of 19: worst slew 289.1 ps at SS
+  (``u_eg_xcode.held[788]_reg/SE``) against 320 ps; clocks 21 of 21:
+  clock slew 23.1 ps at TT, port skew at most 7.7 ps in m32 and m16.
+* power 64.84 mW on the M32 workload at TT against the 75.0 mW goal
+  (clock tree 11.76, flops 11.35, logic 11.81, register files 29.72;
+  ``runs/r25_power_table.rst``, with the gate duty table measured again on
+  the repaired RTL, ``runs/gate_duty.tsv``); IR drop VDD 2.12%, VSS 2.27%.
+* routing: 0 violations, 0 opens, 0 shorts; drc and lvs pass.
+* function: bench 18 of 18, coverage, mutants 27 of 30 and 19 of 20 (the
+  four survivors of bbf032e), gatesim 24 of 24 (the 12 runs on the
+  synthesised and the final netlist).
+
+Own checks, each on the final database or netlist and each failing on its
+planted fault (``build/xcdr/checks/summary.txt``): 10 of 10.
+
+* check-clocks: clk_fc32 306.6 to 348.2 ps and clk_fc16 308.2 to
+  349.9 ps at SS (the latest a register-file clock pin; flops up to 342.0
+  and 343.7 ps), range 41.7 ps; clk_odu 181.4 to 208.8 ps.
+* check-pin-ports: with the client tree at 350 ps (SS) and 225.4 ps (FF),
+  cl_tx hold +9.4 ps (m32) and +10.4 ps (m16), cl_rx hold +47.1 and
+  +45.5 ps, cl_rx setup +269.1 and +410.7 ps, cl_tx setup +374.7 and
+  +513.0 ps. cl_tx hold reaches zero at a client FF insertion of 234.8 ps
+  (m32) and 235.8 ps (m16).
+* check-cells: 91,586 standard cells, SLVT 6.71% of cells (6,148) and
+  7.41% of area; check-utilization 49.69% at floorplan, 55.75% final.
+* check-standby 9.06% (2.74 mW against 30.21 mW); check-switch 20
+  switches, shortest phase 471 ps, resume within 1,043 ns; check-scan 12
+  chains of 1,395 to 1,396 flops, 16,749 SE pins traced; check-latency
+  223 cycles; check-xprop no control output unknown after reset, ready at
+  ``clk_odu`` cycle 38.
+* views: written and read back; the planted fault (no VSS pin in the
+  abstract) fails. The abstract has the MD5 8b8edd7b... of release 1.0's
+  and r23's.
+
+``signoff run signoff/xcdr.toml --release -j 8`` on the same final
+database and tree, in a folder of its own, from 08:44 to 09:35, read
+**SIGNOFF PASS** as well: 28 checks, the record's 17 figures equal to
+``runs/signoff.csv``.
+
+Two previews ran beside the ECO stage on the tree stage's database
+(``-D stage=cts``), before the final result: gatesim 24 of 24 and size,
+structure, equiv, crossings and rtl pass.

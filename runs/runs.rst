@@ -301,12 +301,12 @@ Area is the instance count and the utilization of the core.
      - 75,621 cells after synthesis
      - first 1.1 build to its verdict in one command, 4 h 32 min; closing edits given up after DRT-1231 and 266 markers, so m32 stayed at the ECO route's -10.4 ps; slew at 52 pins of net5145 and a TIEHI net; own checks 10 of 10; 64.72 mW (runs/r24_build.rst)
    * - r25
-     - empty build folder, make signoff THREADS=12 DRT_THREADS=14 on a clean clone of ce33dff (five RTL repairs, a tie cell a load)
-     - route stage; the ECO stage's full route under way at the end of the session
-     - routed +13.8 / -43.0 / +341.4
-     - m16 -107.7
-     - routed +9.3 / -0.9 / -0.9
+     - empty build folder, make signoff THREADS=12 DRT_THREADS=14 on a clean clone of ce33dff (five RTL repairs, a tie cell a load); stopped in the ECO stage's full route, fast-forwarded to 643d3a9 (no build input changed) and resumed with the same command from the route stage's stamp
+     - sign-off verdict (SIGNOFF PASS)
+     - final +24.1 / +12.4 / +341.5
      - 0
-     - 0 (route stage)
-     - 76,440 cells after synthesis
-     - first build of the repaired RTL; tie nets one load each; m16 misses by 43.0 ps and the test-enable trees by up to 84 ps of slew before the ECO stage (runs/r25_repairs.rst)
+     - final +8.5 / +8.5 / +7.5
+     - 0
+     - 0 (router, sign-off routing and drc)
+     - 76,433 cells after synthesis, 91,586 routed
+     - first build of the repaired RTL and the first signed-off build of the gated design; the ECO stage mended m16 (-43.0 ps routed) and the test-enable slew, and the closing m16 round took m16 from +5.8 to +12.4 ps by two threshold swaps; 64.84 mW; own checks 10 of 10 and the views pass; ``signoff run --release`` on the same database read SIGNOFF PASS (28 checks) (runs/r25_repairs.rst)
