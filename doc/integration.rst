@@ -7,12 +7,13 @@ runs its core on ``clk_fc16`` or ``clk_fc32`` through a clock mux
 and its line side on ``clk_odu``. Signals use M1 to M7, and M8 and M9
 carry the block's power mesh.
 
-Figures below come from release 1.0 (TRAP_PAR 40), unless another run is
-named: run r18 built its final database on commit 49d6327, and run r18b,
-``make signoff`` on the release commit fbbe2a9, read SIGNOFF PASS on it.
-Runs r17 and r19 gave the same figures; a rebuild on another machine
-moved m32 and m16 setup and m32 hold by a few picoseconds (release notes,
-Repeatability).
+Figures below come from run r25 (TRAP_PAR 40), unless another run is
+named: ``make signoff`` from an empty build folder on the build inputs of
+commit ce33dff, the design with the store gates and the five repairs,
+read SIGNOFF PASS. Release 1.0's builds (r17, r18, r19) repeated to the
+tenth of a picosecond on one machine, and a rebuild on another machine
+moved setup and hold by a few picoseconds (release notes, Repeatability);
+r25 has not been repeated.
 
 Views
 -----
@@ -61,8 +62,8 @@ insertion. Note that the minimum clock-tree path of ``clk_fc16`` and
 ``clk_fc32`` is short, because the five flops of each clock mux leg sit on
 a local buffer beside the clock pins, outside the balanced tree (under 1 ps
 in r13, where they were on the pins). A top that balances its tree against
-the models must use the maximum clock-tree path (340.8 ps for the rising
-core clock in ``xcdr_m32_slow`` of r18).
+the models must use the maximum clock-tree path (345.0 ps for the rising
+core clock in ``xcdr_m32_slow``).
 
 The mode SDCs are the block's sign-off constraints, and they source the
 sign-off command's SDC helper for ``at_mean_arrival`` from its
@@ -124,7 +125,7 @@ VDD nine at x = 8.56 + 21.6k um (k = 0 to 8), the left edges given. M8 is
 obstructed over the block, so the top reaches these pins on M9 at the same
 21.6 um pitch. Nothing else of the block is on M9.
 
-Sign-off on r18 read a static drop of 2.28% on VDD and 2.43% on VSS with
+Sign-off on r25 read a static drop of 2.12% on VDD and 2.27% on VSS with
 the block fed at its M9 pins, on the M32 workload and with each register
 file taken at 1.5 mW. The specification's limit is 2.5% per rail, and the
 top's drop to these pins comes on top of these figures, because the drops
@@ -134,7 +135,7 @@ yet (see Open items).
 Clocks
 ------
 
-.. list-table:: Clocks and insertion from the pin in r18 (ps)
+.. list-table:: Clocks and insertion from the pin (ps)
    :header-rows: 1
 
    * - clock
@@ -147,31 +148,31 @@ Clocks
    * - ``clk_fc32`` (core)
      - 941.18
      - m32
-     - 326.7 (307.2 to 338.1)
-     - 312.0 to 340.7
-     - 208.8 (195.3 to 224.4)
-     - 199.2 to 217.3
+     - 326.4 (306.6 to 342.0)
+     - 333.9 to 348.2
+     - 207.9 (194.4 to 224.5)
+     - 211.2 to 222.4
    * - ``clk_fc16`` (core)
      - 1176.47
      - m16
-     - 329.4 (309.9 to 340.8)
-     - 314.7 to 343.5
-     - 210.5 (197.0 to 226.1)
-     - 200.9 to 219.0
+     - 328.1 (308.2 to 343.7)
+     - 335.6 to 349.9
+     - 209.2 (195.6 to 225.7)
+     - 212.5 to 223.7
    * - ``clk_odu``
      - 1600
      - m32, m16
-     - 181.2 (176.6 to 189.5)
-     - 197.8 to 207.2
-     - 115.1 (111.2 to 120.6)
-     - 125.1 to 131.6
+     - 185.2 (181.4 to 192.7)
+     - 206.3 to 208.8
+     - 116.8 (114.3 to 122.5)
+     - 130.4 to 132.3
    * - ``scan_clk``
      - 10000
      - shift
-     - 337.6 (286.3 to 352.5)
-     - 307.5 to 355.1
-     - 216.1 (178.1 to 234.3)
-     - 192.0 to 227.2
+     - 338.4 (303.2 to 356.3)
+     - 328.2 to 362.5
+     - 215.9 (188.6 to 234.3)
+     - 204.8 to 232.2
 
 Register figures are the mean over the registers with the range in
 brackets, each register taken midway between its early and late arrival
@@ -185,19 +186,19 @@ included.
 * The client PCS bank runs on the same two clocks behind its own
   selection, and its tree is 350 ps from the pin. Both blocks are timed to
   the pin clocks, so our core tree is built to lie between 300 and 350 ps
-  at SS. In r18 it runs from 307.2 to 340.7 ps in m32 (309.9 to 343.5 ps
-  in m16, register-file pins included), and the west ports meet hold
-  against the pin clocks by 7.8 ps in m32 and 9.2 ps in m16
+  at SS. In run r25 it runs from 306.6 to 348.2 ps in m32 (308.2 to
+  349.9 ps in m16, register-file pins included), and the west ports meet
+  hold against the pin clocks by 9.4 ps in m32 and 10.4 ps in m16
   (``check-pin-ports``).
 * The requirements give the client bank's tree at SS only (350 ps).
   ``check-pin-ports`` takes it as 225.4 ps at FF, 64.4% of 350 ps, the
   ratio of our own tree. The ``cl_tx`` hold margin falls one for one with
-  that figure and reaches zero at a client FF insertion of 231.1 ps in m32
-  and 231.9 ps in m16 on the layout of run r23. The client bank's owner
+  that figure and reaches zero at a client FF insertion of 234.8 ps in m32
+  and 235.8 ps in m16 on the layout of run r25. The client bank's owner
   must confirm that its FF insertion stays below that.
 * ``clk_odu`` has only the 350 ps ceiling, because the east ports are
   budgeted against our arrival.
-* From release 1.1 the per-port stores sit behind 62 store gates
+* Since release 1.0 the per-port stores sit behind 62 store gates
   (specification, Store gates), which the flow copies into leaf gates of
   about 30 flops each. Each gate's enable is its store's load condition.
   Its test enable is ``scan_en`` AND ``scan_mode``, from an AND of its own,
@@ -242,8 +243,8 @@ are 0.
 
 Each data port has a flop at the edge with no logic between pin and
 flop, except ``ln_tx_ready``, which drives the hold enable of the
-``ln_tx_*`` output registers. Its setup is 305.8 ps before the ``clk_odu``
-pin edge in ``xcdr_m32_slow``, against -34.1 ps for ``ln_rx_data[0]``. The
+``ln_tx_*`` output registers. Its setup is 318.8 ps before the ``clk_odu``
+pin edge in ``xcdr_m32_slow``, against -43.6 ps for ``ln_rx_data[0]``. The
 SDCs drive the inputs from BUFx4_ASAP7_75t_R and load the outputs with
 4 fF, 8 fF on the line outputs.
 
@@ -254,17 +255,17 @@ SDCs drive the inputs from BUFx4_ASAP7_75t_R and load the outputs with
      - SS
      - FF
    * - ``cl_rx_data[0]`` setup to ``clk_fc32``
-     - -118.1
-     - -108.7
+     - -153.0
+     - -123.7
    * - ``cl_rx_data[0]`` hold to ``clk_fc32``
-     - 157.3
-     - 127.7
+     - 191.5
+     - 142.3
    * - ``clk_fc32`` to ``cl_tx_data[0]``
-     - 421.5
-     - 256.7
+     - 444.9
+     - 270.1
    * - ``clk_odu`` to ``ln_tx_data[0]``
-     - 350.4
-     - 203.8
+     - 323.3
+     - 187.0
 
 Reset and mode change
 ---------------------
@@ -290,7 +291,7 @@ Reset and mode change
 * The resume time counts from the rise of the ready bits that ends the
   change to the first correct superblock of every port, on ``ln_tx`` in the
   switch check on the final netlist, and on both ``ln_tx`` and ``cl_tx`` in
-  the testbench on RTL. On r18's final netlist the switch check saw 20
+  the testbench on RTL. On r25's final netlist the switch check saw 20
   switches at random phase with the shortest mux phase at 471 ps and
   traffic error-free again within 1,043 ns.
 * The client PCS bank must send words of the new mode from 24 ``clk_odu``
@@ -472,5 +473,5 @@ Open items
 ----------
 
 * The share of the 2.5% static drop between the block and the top is not
-  set. The block alone takes up to 2.43% of it in r18.
+  set. The block alone takes up to 2.27% of it in r25.
 * The views have not been read into a top-level run.

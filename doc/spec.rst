@@ -88,7 +88,7 @@ asserted and while ``scan_mode`` is high.
 Store gates
 ~~~~~~~~~~~
 
-From release 1.1 the per-port stores of the gearboxes and transcoders sit
+Since release 1.0 the per-port stores of the gearboxes and transcoders sit
 behind gates of their own. A store loads only in its port's slots, so each
 gate takes the store's load condition as its enable, and the store keeps
 its value between loads without a hold mux. The enables are decoded from

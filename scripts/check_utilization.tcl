@@ -49,7 +49,7 @@ proc utilization {label path} {
 }
 
 # The core is release 1.0's, which its first synthesis filled to the target. A later
-# netlist must fit that outline at the target or below: the store gates of release 1.1
+# netlist must fit that outline at the target or below: the store gates added after 1.0
 # removed hold muxes, and the outline stays for the drop-in.
 proc judge {} {
     global floorplan_path final_path core_util core_width core_height tolerance lines

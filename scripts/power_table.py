@@ -7,7 +7,7 @@ import sys
 
 # RULES
 # Store registers by unit: name, then a function of the bit index that gives the group,
-# as the store gates of release 1.1 split them (specification, Store gates).
+# as the store gates split them (specification, Store gates).
 STORE_RULES = {
     "u_ig_gear": {
         "rest": lambda bit: "g_buffer[%d]" % (bit // 528),

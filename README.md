@@ -10,17 +10,30 @@ them onto a 128-bit line bus at 625 MHz, and on egress it does the
 reverse. It is one flat ASAP7 block with seven `fakeregfile_128x64`
 macros and three timing modes (m32, m16, shift).
 
-![routed block, release 1.1 candidate (run r23)](runs/r23_final.png)
+![routed block, run r25](runs/r25_final.png)
 
 Release 1.0's routed layout is [runs/xcdr_final.png](runs/xcdr_final.png).
 
 ## Status
 
-The design on main is release 1.0 with two changes: the per-port stores
-of the gearboxes and transcoders sit behind clock gates of their own
-(specification, Store gates), which took the M32 workload from 86.5 mW to
-64.72 mW at TT in runs r23 and r24, and five RTL repairs
-([runs/r25_repairs.rst](runs/r25_repairs.rst)):
+The design on main is **signed off**: run r25, a `make signoff
+THREADS=12 DRT_THREADS=14` from an empty build folder, read **SIGNOFF
+PASS** with every own check passing, each failing on its planted fault,
+and the hand-off views written and read back
+([runs/r25_repairs.rst](runs/r25_repairs.rst)). r25 was built from a
+clean clone of commit ce33dff, stopped once in its ECO stage and resumed
+with the same command on commit 643d3a9, whose build inputs are those of
+ce33dff; its sign-off step and own checks ran on 643d3a9's tree, the
+testbench included. The commits after 643d3a9 change records, documents
+and two comments in scripts, so the figures below hold for main. No release tag has
+been cut for this design; release 1.0 (below) is the tagged release.
+
+main differs from release 1.0 in two ways. The per-port stores of the
+gearboxes and transcoders sit behind clock gates of their own
+(specification, Store gates), which takes the M32 workload from 86.5 mW
+to 64.84 mW at TT. And five RTL faults are mended, each with a test in
+the project's testbench that fails on the RTL of commit 4c1beb4 and
+passes now:
 
 - a word waiting on `ln_tx` is kept through a change or restart, and
   every request taken is answered (only `rst_n` resets `ln_tx`);
@@ -31,79 +44,51 @@ of the gearboxes and transcoders sit behind clock gates of their own
 - a codeword trapped while the previous read-out runs waits for it, so a
   calendar realign no longer cuts the Fire read-out at TRAP_PAR 48;
 - no Fire event is counted in M32, and the Fire units are reset before
-  their gate closes on a change to M32 (which now takes 42 to 44
-  `clk_odu` cycles from the write to the ready bits, against 29 to 31).
+  their gate closes on a change to M32 (which takes 42 to 44 `clk_odu`
+  cycles from the write to the ready bits).
 
-Each repair has a test in the project's testbench that fails on the RTL
-of commit 4c1beb4 and passes now; `make bench-trap48` runs the M16 runs
-at TRAP_PAR 48 as well, in CI. On commit bbf032e the function checks
-pass: bench 18 of 18 items, coverage, mutants all draw 27 of 30 and
-control draw 19 of 20.
+`make bench-trap48` runs the M16 runs at TRAP_PAR 48 as well, in CI.
 
-Run r25 ([runs/r25_repairs.rst](runs/r25_repairs.rst)) is the first
-build of the repaired RTL: `make signoff THREADS=12 DRT_THREADS=14` on a
-clean clone of ce33dff with an empty build folder. It reached the routed
-database in 2 h 41 min with no overflow and no routing violation. Routed,
-before the ECO stage, setup at SS reads +13.8 / -43.0 / +341.4 ps and
-hold at FF +9.3 / -0.9 / -0.9 ps (m32 / m16 / shift), and the test-enable
-trees read up to 404.2 ps of slew; the ECO stage mends these. The run was
-stopped at the end of the session in the ECO stage's full route, after
-its m16 and shift rounds had made their edits, so r25 has no final
-database and no sign-off verdict yet. Its build inputs are those of ce33dff, which the later
-commits leave unchanged: they touch only the testbench, the documents
-and the records.
+Figures of r25 come from its sign-off run (`signoff run
+signoff/xcdr.toml --record`, signoff 1.6d, written to runs/signoff.csv)
+and its own checks on the final database; release 1.0's from r18b.
 
-Neither the gated design nor the repaired one is signed off. The last
-builds, r23 and r24, read SIGNOFF FAIL (r23 on slew at the store
-test-enable tree, r24 on m32 setup -10.4 ps and slew at `net5145` and a
-TIEHI net), and the fixes committed after them (closing rounds by
-threshold swaps alone with no route, `repair_design` after the ECO setup
-repair, a tie cell for each tie load) are first built in r25.
-
-The figures in the table below are r23's (run r23,
-[runs/r23_build.rst](runs/r23_build.rst)), the last build whose figures
-were recorded whole. r24's differ in m32 setup (-10.4 ps), m16 setup
-(+9.3 ps), hold (+7.8 / +7.8 / +7.3 ps), the slew items (above) and
-check-clocks (passes). runs/signoff.csv is r23's. None of these builds
-has the repairs. Figures of r23 come from its sign-off run and own
-checks on the final database (build inputs of commit 991dfa7); release
-1.0's from r18b.
-
-| target | limit | release 1.1 candidate, r23 | release 1.0, r18b |
+| target | limit | main, run r25 | release 1.0, r18b |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical (slew, 42 pins of the store test-enable tree); 26 checks pass | SIGNOFF PASS |
-| power on the M32 workload at TT (`[[goal]]`) | at most 75.0 mW | 64.72 mW (clock 11.42, sequential 11.30, combinational 12.30, register files 29.71); goal met | 86.49 mW (clock 22.5, flops 21.2, register files 29.7, other 13.1) |
-| drop-in for 1.0 | same die, pins, macros, power pins | LEF abstract identical to 1.0's (`diff` empty, same MD5); die 203.904 x 146.88 um | |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; own checks 10 of 10; views pass | SIGNOFF PASS |
+| power on the M32 workload at TT (`[[goal]]`) | at most 75.0 mW | 64.84 mW (clock tree 11.76, flops 11.35, logic 11.81, register files 29.72; [runs/r25_power_table.rst](runs/r25_power_table.rst)) | 86.49 mW (clock 22.5, flops 21.2, register files 29.7, other 13.1) |
+| drop-in for 1.0 | same die, pins, macros, power pins | LEF abstract of `make views` has release 1.0's MD5 (8b8edd7b...); die 203.904 x 146.88 um | |
 | throughput, M32 workload | at least 106.25 superblocks/us | 106.25 | 106.25 |
 | M16 latency | at most 232 cycles | 223 cycles (check-latency) | 223 |
-| setup at SS, 5% OCV | 0 ps | m32 +0.26 ps, m16 +11.2 ps, shift +341.4 ps | +23.5 / +18.7 / +340.1 ps |
-| hold at FF | 0 ps | m32 +8.3 ps, m16 +7.1 ps, shift +7.1 ps | +11.7 / +9.3 / +6.0 ps |
-| routing | no violation, no overflow | 0 markers after the route stage, the ECO route and the closing route; signoff routing and drc pass | same |
-| cells (estimate about 50,000) | | 75,621 after synthesis, 90,141 routed standard cells | 89,142 and 96,215 |
-| utilization at floorplan | 54% (1.0 outline kept) | 49.4% | 53.5% |
-| clock skew, m16 and m32 | at most 80 ps | 41.0 ps (clk_fc32, clk_fc16 with the register-file pins), 29.0 ps (clk_odu) | 33.5 and 30.6 ps |
-| insertion at SS | at most 350 ps, core clock 300 to 350 | **missed**: clk_fc16 309.4 to 350.5 ps (register-file pin), clk_fc32 308.2 to 349.3 ps; clk_odu 180.1 to 209.2 ps | 307.2 to 343.5 ps |
-| west ports against the pin clocks | 0 ps | cl_tx hold +5.7 ps (m32), +6.5 ps (m16), with the client bank's tree taken as 225.4 ps at FF (64.4% of its 350 ps, the ratio of our own tree; the requirements give no FF figure); hold reaches zero at a client FF insertion of 231.1 ps (m32) and 231.9 ps (m16) | +7.8 and +9.2 ps |
-| SLVT share | at most 35% | 6.95% of cells (6,266), 7.5% of area | 6.5% |
-| standby standard-cell power | at most 15% of M32 load | 9.1% (2.73 mW against 30.07 mW) | 5.1% |
+| setup at SS, 5% OCV | 0 ps | m32 +24.1 ps, m16 +12.4 ps, shift +341.5 ps | +23.5 / +18.7 / +340.1 ps |
+| hold at FF | 0 ps | m32 +8.5 ps, m16 +8.5 ps, shift +7.5 ps | +11.7 / +9.3 / +6.0 ps |
+| routing | no violation, no overflow | no overflow; 0 markers after the route stage and the ECO route; signoff routing and drc pass | same |
+| cells (estimate about 50,000) | | 76,433 after synthesis, 91,586 routed standard cells | 89,142 and 96,215 |
+| utilization at floorplan | 54% (1.0 outline kept) | 49.7% (55.8% final) | 53.5% |
+| clock skew, m16 and m32 | at most 80 ps | 41.7 ps (clk_fc32, clk_fc16 with the register-file pins), 27.5 ps (clk_odu) | 33.5 and 30.6 ps |
+| insertion at SS | at most 350 ps, core clock 300 to 350 | clk_fc16 308.2 to 349.9 ps (latest a register-file pin; flops up to 343.7), clk_fc32 306.6 to 348.2 ps; clk_odu 181.4 to 208.8 ps | 307.2 to 343.5 ps |
+| west ports against the pin clocks | 0 ps | cl_tx hold +9.4 ps (m32), +10.4 ps (m16), with the client bank's tree taken as 225.4 ps at FF (64.4% of its 350 ps, the ratio of our own tree; the requirements give no FF figure); hold reaches zero at a client FF insertion of 234.8 ps (m32) and 235.8 ps (m16) | +7.8 and +9.2 ps |
+| SLVT share | at most 35% | 6.71% of cells (6,148), 7.41% of area | 6.5% |
+| standby standard-cell power | at most 15% of M32 load | 9.06% (2.74 mW against 30.21 mW) | 5.1% |
 | mode switching, 20 switches | phases at least 470 ps, resume within 2 us | 471 ps, 1,043 ns | same |
-| scan, 12 chains | within one flop, every SE pin from the enable gate | 1,385 to 1,386 flops, 16,628 SE pins traced | same |
-| control outputs after reset | none unknown | none; ready at clk_odu cycle 29 | same |
-| mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| slew at SS | 320 ps | **missed** at 42 pins (above) | met |
-| clock slew at TT | at most 60 ps | 26.0 ps | 28.6 ps |
-| static IR drop per rail | at most 2.5% | VDD 2.11%, VSS 2.27% (64.7 mW) | VDD 2.28%, VSS 2.43% (86.5 mW) |
+| scan, 12 chains | within one flop, every SE pin from the enable gate | 1,395 to 1,396 flops, 16,749 SE pins traced | 1,385 to 1,386 flops |
+| control outputs after reset | none unknown | none; ready at clk_odu cycle 38 | none; cycle 29 |
+| mutants | at least 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| slew at SS | 320 ps | met; worst 289.1 ps (a store SE pin) | met |
+| clock slew at TT | at most 60 ps | 23.1 ps | 28.6 ps |
+| static IR drop per rail | at most 2.5% | VDD 2.12%, VSS 2.27% (64.8 mW) | VDD 2.28%, VSS 2.43% (86.5 mW) |
 
-The ECO stage routes every net again from its guides (commit 748ef12):
-incremental ECO routes had stopped on DRT-1231 at scan pins of unchanged
-flops (r14, r15, r22, trials on r20's database), and a full route of
-r22's edits ran clean (trial T1). A full route draws the wires again,
-which left m32 at -13.2 ps on 66 endpoints in r23 and -10.4 ps in r24,
-so the closing rounds mend setup by threshold swaps alone (commit
-4c1beb4). A first session chooses the swaps on the routed wires, and a
-second applies them with nothing else loaded, so every wire stays and no
-route follows (trial T8 on r23's final database: m32 from +0.26 to +15.2
-ps, extracted afterwards). r25 is the first build with it.
+The worst path of each mode is in
+[runs/r25_worst_paths.txt](runs/r25_worst_paths.txt), written by
+`scripts/worst_paths.py` from the sign-off run's reports.
+
+The ECO stage ends by routing every net again from its guides, since
+incremental ECO routes stopped on DRT-1231 at scan pins of unchanged
+flops (runs r14, r15, r22). The closing rounds that follow mend setup by
+threshold swaps alone: a first session chooses the swaps on the routed
+wires, and a second applies them with nothing else loaded, so every wire
+stays and no route follows. In r25 the closing m16 round took m16 from
++5.8 to +12.4 ps with two swaps (runs/r25_repairs.rst).
 
 Release 1.0 is commit fbbe2a9, tagged `v1.0` (release notes in
 [doc/release.rst](doc/release.rst)). It is rebuilt from its tag with
@@ -200,9 +185,10 @@ their planted fault) and every own check with its planted fault, three at
 a time. The command's verdict is in `build/xcdr/signoff.log`, the own
 checks' in `build/xcdr/checks/summary.txt`, and each check's figures in
 `build/xcdr/checks/NAME/result.txt`. A stage reruns when the content of
-its inputs changes. Release 1.0 was built with `THREADS=8`; r25 is the
-first build with 12. On 15 cores a whole `make signoff` took 4 h 32 min
-in run r24 (3 h 49 min to the final database). On the slower machine of
+its inputs changes. Release 1.0 was built with `THREADS=8`, r25 with 12.
+On 15 cores r25 took 5 h 38 min in two parts (routed database after 2 h
+41 min, ECO stage 66 min, sign-off step 42 min); r24, with 8 threads,
+took 4 h 32 min. On the slower machine of
 runs r18 and r18b the stages took about eight and a half hours and the
 sign-off step 94 minutes, its m32 timing sessions the longest part.
 
@@ -221,67 +207,59 @@ sign-off step 94 minutes, its m32 timing sessions the longest part.
 
 ## Closed and open
 
-Closed (run r18b, the sign-off step of release 1.0 on r18's database,
-unless named):
+Closed (run r25, the `make signoff` of main's build inputs, unless
+named):
 
 - Specification, interface, review table (R1 to R14, S1 to S5) and
   integration notes with the exception table of the three modes.
-- Full RTL of every unit, TRAP_PAR 40, with the five repairs of r25
-  (Status).
-- Testbench and reference model: all 12 runs pass on the RTL (bench 18 of
-  18 items, coverage, mutants all draw 27 of 30 and control draw 19 of
-  20), and `make bench-trap48` passes its six runs at
-  TRAP_PAR 48. The 11 runs of release 1.0 passed in `signoff`'s gatesim
-  in r18b; gatesim has not run on the repaired RTL. The surviving mutants
-  are argued below. Two checks added after r17 catch
-  the former survivors in the resets of the `ig_in` word count and the
-  `ln_rx` valid flag: the first M32 superblock after block alignment
-  (an error block paired with the next 257b block), and LNHOLD across a
-  line restart, which the interface document now defines without the
-  cycles in which the line side is in reset.
+- Full RTL of every unit, TRAP_PAR 40, with the store gates and the five
+  repairs (Status).
+- Testbench and reference model: all 12 runs pass on the RTL and, in
+  `signoff`'s gatesim, on the synthesised and the final netlist (24 of 24
+  items); bench 18 of 18 items, coverage, mutants all draw 27 of 30 and
+  control draw 19 of 20. `make bench-trap48` passes its six runs at
+  TRAP_PAR 48 (on bbf032e, and in CI). The surviving mutants are argued
+  below.
 - M16 latency has one definition in the specification, to the queue write
   of a word's last bit: check-latency counts 223 cycles at TRAP_PAR 40. The
-  bench's figure (240 cycles) is to the `ln_tx` transfer and is named
-  `m16_line_latency_cycles`.
-- Scan enable and scan mode are buffered by sized trees at placement, with
-  one root buffer over the `scan_se` tree, and each `scan_out` port has a
-  buffer of its own: `signoff` electrical passes at every pin.
+  bench's figure (237 cycles in r25's sign-off run) is to the `ln_tx`
+  transfer and is named `m16_line_latency_cycles`.
+- Scan enable and scan mode are buffered by sized trees at placement, and
+  the ECO stage's shift round sizes the test-enable trees for slew: the
+  worst slew at SS is 289.1 ps against 320.
 - Setup and hold in m32, m16 and shift at every corner on the final
   database (`signoff` slack, 63 of 63 items), after the ECO rounds and the
   closing rounds.
-- Core clock tree inside its 300 to 350 ps window at SS (307.2 ps at the
-  earliest register), and the west ports meet the pin clocks
-  (check-clocks, check-pin-ports).
+- Core clock tree inside its 300 to 350 ps window at SS (306.6 ps at the
+  earliest register, 349.9 ps at the latest register-file pin), and the
+  west ports meet the pin clocks (check-clocks, check-pin-ports).
 - Global route with no overflow and detailed routing with no violation,
-  the two ECO routes included; no DRT-1231 stop in the ECO routes of r17
-  or r18.
+  the ECO stage's full route included.
 - Hand-off views (`make views`): GDS, abstract, Liberty models of m32 and
   m16 at SS and FF (each corner in a session of its own), netlist, SPEF
-  and SDCs, read back in a fresh session.
+  and SDCs, read back in a fresh session; the abstract is release 1.0's.
 - Own checks on the final database and netlist: 10 of 10 pass, and each
   fails on its planted fault.
-- CI runs its two chains side by side in 18 to 25 minutes.
+- CI runs its two chains side by side in about 13 minutes.
 - Release 1.0: commit fbbe2a9, tagged `v1.0`. `make signoff` on it read
   SIGNOFF PASS with every own check and the views passing (r18b, on the
   database r18 built from an empty build folder), and `signoff run
   --release` read SIGNOFF PASS on the same database. The release notes
   are in [doc/release.rst](doc/release.rst), the worst path of each mode
-  in runs/r18_worst_paths.txt (written by `scripts/worst_paths.py` from
-  the sign-off run's reports).
+  in runs/r18_worst_paths.txt.
 
 Open:
 
-- Sign-off of the repaired, gated design in m32, m16 and shift with every
-  target: r25 (Status) is its first build. Until one `make signoff` reads
-  SIGNOFF PASS with every own check, the design is not signed off; r23
-  and r24, without the repairs, read SIGNOFF FAIL.
-- The release notes and a release tag wait on that run.
+- No release has been cut of main's design: it has no release notes or
+  tag of its own. `signoff run signoff/xcdr.toml --release` on r25's
+  final database read SIGNOFF PASS (28 checks, the record compared with
+  runs/signoff.csv), so the release bars are met.
 - The locked `cl_*` port entries time the west ports from the block's own
   mean arrival, where the requirements time them to the pin clocks with
   the client bank's 350 ps tree. check-pin-ports stands in and passes
   (`pin_ports` in `signoff/pending`).
 - The share of the 2.5% static drop between block and top is not set
-  (the block alone takes up to 2.43%), and the views have not been read
+  (the block alone takes up to 2.27%), and the views have not been read
   into a top-level run; both wait on chip integration (integration notes,
   Open items).
 
@@ -291,7 +269,7 @@ Known weaknesses (not in `signoff/pending`):
   a trial ECO route on r20's database twice, each time at a scan pin of a
   flop that no round had changed. Its cause inside the router is not
   found. The ECO route routes every net again from its guides (clean in
-  trial T1, r23 and r24), and the closing rounds no longer route.
+  trial T1, r23, r24 and r25), and the closing rounds no longer route.
 - A response waits for a cycle in which no port queue has a word. At the
   least ready share the interface allows (166 of 240 cycles) the ports use
   nearly every ready cycle, so responses then come slowly; with the mapper
@@ -317,13 +295,10 @@ Known weaknesses (not in `signoff/pending`):
 - After a lost lock, the last read of a read-out that had waited could
   take the slot of the first read of the new hunt, which would delay the
   relock only. A monitor counted none in any run.
-- r23 is not one uninterrupted `make signoff`: it was restarted at the
-  ECO stage on 748ef12, a file changed under it before its closing
-  rounds, and its sign-off step's three sub-makes, finding the ECO
-  stage's stamp changed, began that stage again all at once; they were
-  stopped, the ECO stage's outputs were touched so that make kept them,
-  and the sign-off step ran again on the untouched final database. The
-  `signoff` rule's sub-makes each check the whole chain, so any input
+- r25 is not one uninterrupted `make signoff`: it was stopped in the ECO
+  stage's full route at the end of a session and resumed with the same
+  command, which began that stage again from its first round (Status).
+  The `signoff` rule's sub-makes each check the whole chain, so any input
   changed during a run makes them rebuild stages side by side.
 - On the machine of run r18 the stages run about twice as slowly as in
   r17 (global route and repair 98 minutes against 51, detailed routing
@@ -338,37 +313,44 @@ Known weaknesses (not in `signoff/pending`):
   the difference between the modes is not found; the m32 Fire false
   paths were tried as a cause in two own OpenROAD sessions and ruled out
   (runs/r18_release.rst).
-- The closing rounds' setup repair by threshold swaps was judged, in
-  r23's m32 round, with two nets on the placement estimate whose wires
-  were lost after an earlier swap; the route then left m32 at +0.26 ps.
-  Why a swap loses its nets' wires in the session is not found (trial
-  T5).
-- Shift hold has 6.0 ps of margin, m16 hold 9.3 ps, at FF (release
-  1.0). Another build of the same inputs came out with m16 setup at
-  +13.1 ps, 5.6 ps under r18b's (release notes, Repeatability).
-- Release 1.1's starting utilization is 49.4%, because its netlist lost
-  the hold muxes while the outline stays release 1.0's. check-utilization
-  and the CI floorplan check hold the outline to 1.0's and the
-  utilization to at most the 54% target, in place of 54% within a point.
-- The store test-enable tree is buffered by tiles at the tree stage and
-  repaired for slew only in the ECO stage's shift round (not yet built);
-  the route stage's shift repair does hold alone.
+- The closing rounds judge a threshold swap with the swapped cells' nets
+  on the placement estimate; the wires stay, and only the sign-off run
+  reads the result on them (r25's m16 round: +12.4 ps both ways). Why a
+  swap loses its nets' wires inside the choosing session is not found
+  (trial T5).
+- The thinnest margins of r25 are the latest register-file clock pin of
+  clk_fc16 at 349.9 ps against the 350 ps insertion limit, shift hold
+  +7.5 ps, m32 and m16 hold +8.5 ps and m16 setup +12.4 ps. Builds of the
+  same inputs on other machines differed by up to 5.6 ps in setup
+  (release notes, Repeatability); r25 has not been repeated.
+- The floorplan's utilization is 49.7%, because the netlist lost release
+  1.0's hold muxes while the outline stays 1.0's. check-utilization and
+  the CI floorplan check hold the outline to 1.0's and the utilization to
+  at most the 54% target, in place of 54% within a point.
+- The test-enable trees are buffered at placement and by tiles at the
+  tree stage, and repaired for slew only in the ECO stage's shift round:
+  the route stage's shift repair does hold alone. In r25 the routed
+  database read up to 404.2 ps of slew there, and 52 pins over 300 ps
+  at the ECO stage; after it the worst slew was 289.1 ps.
 - Two detailed routes at once need more than the machine's 48 GB: the
   kernel stopped one of each pair in r19 and r20. Only one detailed route
   may run at a time.
 - The store gates' clock subtrees route without the tree builder's
   double-spacing rule (commit aeca4b2), unlike the core, line and Fire
-  trees. Their wires are short (about 30 registers a subtree). In r23
-  the sign-off clocks check passed (clock slew 26.0 ps at TT) and
-  check-clocks read a skew of 41.0 ps against 1.0's 33.5 ps.
+  trees. Their wires are short (about 30 registers a subtree). In r25
+  the sign-off clocks check passed (clock slew 23.1 ps at TT) and
+  check-clocks read a range of 41.7 ps against 1.0's 33.5 ps.
 - The hold muxes found by scripts/power_table.py are the cells within three
   levels of a flop's D pin that read the flop's own output, which may
   take in some data logic; that column is an estimate.
-- The cell count is 80% over the planned 50,000 (90,141 routed standard
-  cells in r23; release 1.0 96,215). TRAP_PAR moves it by 2% at most (run r14b), and the per-port
+- The cell count is 83% over the planned 50,000 (91,586 routed standard
+  cells in r25; release 1.0 96,215). TRAP_PAR moves it by 2% at most (run r14b), and the per-port
   superblock stores dominate.
-- The latency margin at TRAP_PAR 40 is 9 cycles to the queue write and
-  about 8 cycles (9.8 ns) to the testbench's `ln_tx` limit, on one seed.
+- The latency margin at TRAP_PAR 40 is 9 cycles to the queue write. To
+  the testbench's `ln_tx` limit (292.1 ns) the worst word of r25's
+  sign-off bench took 278.2 ns, and one of the runs of the same test in
+  that sign-off's other checks 283.2 ns: about 8 cycles of margin, on the
+  bench's seeds only.
 - Four mutants survive the sign-off draws (all draw: `ig_in` 9, `core_cnt`
   17, `eg_ungear` 31; control draw: `eg_ungear` 108), argued by reasoning,
   not proved:
