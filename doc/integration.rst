@@ -317,13 +317,15 @@ Line side
 ---------
 
 * The mapper must deliver each port's egress superblocks at that port's
-  client rate and do the rate adaptation against the far end. Against a
-  schedule at the client rate through the transfer of a port's 16th word,
-  the egress queue absorbs 12 words early and 15 late in M16, and 9 early
-  and 15 late in M32.
+  client rate and do the rate adaptation against the far end. Play-out
+  starts with the transfer of a port's 21st word after its frame mark.
+  Against a schedule at the client rate through that transfer, the egress
+  queue absorbs 11 words early and 15 late in M16, and 8 early and 14 late
+  in M32, at every alignment and with one more cycle at either
+  synchronizer.
 * On ingress the mapper must hold ``ln_tx_ready`` high in at least 166 of
   every 240 consecutive ``clk_odu`` cycles (the ports need 69.06%), with
-  no run of low cycles longer than 74 in M32 or 152 in M16.
+  no run of low cycles longer than 74.
   A queue that fills cuts the frame in progress, so the mapper should drop
   ``ln_tx`` frames shorter than 65 words.
 

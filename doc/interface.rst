@@ -343,17 +343,24 @@ Ingress frames leave at the client rate, 54.5 Gb/s for the block, and the
 line bus gives 80 Gb/s, so the ports need 221 of every 320 ``clk_odu``
 cycles (69.06%). The mapper must hold ``ln_tx_ready`` high in at least 166
 of every 240 consecutive cycles, and no run of low cycles may be longer
-than 74 in M32 or 152 in M16. Configuration responses take the ready
-cycles that the ports leave.
+than 74. Configuration responses take the ready cycles that the ports
+leave.
 
 On egress the mapper delivers each port's superblocks at that port's
 client rate (one superblock per 32 core cycles a port in M16, one per 20
 in M32) and adapts the far end's rate before the line bus. After a port
-aligns to a frame mark, play-out starts once 16 words are queued.
-Against a schedule at the client rate that passes through the transfer of
-the port's 16th word, the queue absorbs 12 words early and 15 late in
-M16, and 9 early and 15 late in M32. A word sent earlier finds its ready
-bit low, and one sent later causes an underrun. A superblock that is not complete when it is due is
+aligns to a frame mark, play-out starts once 16 words wait in its queue
+behind its first superblock, so at the client rate with the transfer of the
+port's 21st word after the mark. Against a schedule at the client rate that passes
+through that transfer, the queue absorbs 11 words early and 15 late in
+M16, and 8 early and 14 late in M32. These figures hold at every phase of
+``clk_odu`` against the core clock and the calendar, whatever the other
+ports send, and with one more cycle at either synchronizer of the queue
+(specification, Egress wander). A word sent earlier can find its
+ready bit low, and one sent later can cause an underrun. Against a
+schedule through the transfer of the port's 16th word instead, a 21st
+word taken d words after its time on it leaves d words fewer early and d
+more late. A superblock that is not complete when it is due is
 replaced by eight idle blocks and counted in ``UNDERRUN``. The late
 superblock is played at the next due slot once it is complete, so each
 underrun moves play-out one superblock later, and the queue does not

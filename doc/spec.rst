@@ -424,6 +424,93 @@ fourth word. It allows 12 ``clk_odu`` cycles on top of the 232 cycles and
 prints ``m16_line_latency_cycles``, rounded up to whole ``clk_fc16``
 cycles. This figure is not the latency defined above.
 
+Egress wander
+-------------
+
+A port's play-out starts when its queue holds 16 unread words behind the
+five of its first superblock, so with the write of the port's 21st word
+after the frame mark. From then on the calendar takes one superblock of the
+port every S core cycles (32 in M16, 20 in M32), so superblock K is taken in
+the cycle that starts at D0 + K S. The client rate is one word per
+T = 16 S / 65 cycles (9.267 ns in M16, 4.633 ns in M32). We draw the
+schedule at this rate through the ``clk_odu`` edge e20 that takes the 21st
+word, so word w is due at n(w) = e20 + (w - 20) T, and bound how far a word
+may stray from it. Below, o is a ``clk_odu`` cycle (1.6 ns), c a core cycle
+and N the number of enabled ports (4 in M16, 2 in M32). The steps come from
+the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - a taken word moves the queue's write pointer
+     - 1 o after the edge that takes it
+   * - the core's synchronizer takes the pointer
+     - at c1, the first core edge after that; a late resolution adds one
+       cycle to every step below
+   * - ``primed`` rises, the level having reached 16
+     - 4 c after c1
+   * - first take, at the port's next calendar slot
+     - 0 to 3 c (M16) or 0 to 9 c (M32) after ``primed``
+   * - slot request for a word that waits alone
+     - 4 c after c1
+   * - wait for the slot grant
+     - at most N - 1 c, as the round robin serves every other waiting
+       port at most once
+   * - superblock complete after the grant of its last word
+     - 3 c
+   * - slot s of a port's burst after a take (the carry takes slot 0 in
+       every superblock but a frame's first)
+     - granted by (N + s (N + 1)) c, as a port asks again two cycles after
+       each grant
+   * - read pointer moves
+     - 1 c after the grant
+   * - ``ln_rx`` counts the read in its room
+     - from the third ``clk_odu`` edge after the pointer moves, or the
+       fourth when its synchronizer resolves late
+
+Late words. Superblock K, the k-th of frame f, ends with word
+W = 65 f + 4 k + 4 and is complete by c1(W) + (7 + a + m) c, with a grant
+wait a of at most N - 1 and m = 1 when the synchronizer resolves late. It is
+taken in time when that is no later than D(K), which holds when W is taken
+more than 1 o + (7 + a + m) c before D(K), as c1(W) is the first core edge
+after its pointer moves. The 21st word needs more than 1 o + 4 c to prime
+the port, so D0 > e20 + 1 o + 4 c, and D(K) - D0 = K S =
+(W - 20 + 16 + k / 16) T. A word taken L words late arrives by n(W) + L T,
+so no superblock underruns while
+
+   L <= 16 + k / 16 - (3 + N) c / T.
+
+The first superblock of a frame (k = 0) is the tightest, at 15.11 words in
+M16 and 14.98 in M32.
+
+Early words. ``ln_rx`` keeps a ready bit high while the queue has room for
+the words in flight, so a word presented at edge e finds its bit low only if
+the words taken by e - 2 o, less the reads counted by then, reach 31. For a
+word w that comes at least two edges after the one before it, the read of
+word w - 31 must then have moved the pointer no earlier than e - 5 o. Word
+r = 65 f + 4 k + s (s = 1 to 4, or 0 to 4 in a frame's first superblock) is
+read in slot s after the take of superblock K - 1, so its pointer moves by
+D(K - 1) + (N + 1) (s + 1) c. The latest D0 is e20 + 1 o + (6 + j) c, from
+the synchronizer's phase and late resolution, the four steps to ``primed``
+and the calendar (j = 3 in M16, 9 in M32). A word taken E words early
+arrives no earlier than n(w) - E T, so word w = r + 31 finds its bit high
+while
+
+   E < s + 15.0625 - k / 16 - (6 o + (6 + j + (N + 1) (s + 1)) c) / T.
+
+Word r = 65 f + 61 (k = 15, s = 1) is the tightest, so the word at risk is
+the 28th of the next frame, at 11.68 words in M16 and 8.79 in M32. A word
+that follows the one before it on the next edge counts one word fewer in
+flight, which only widens the bound.
+
+The interface therefore gives 11 words early and 15 late in M16, and 8 early
+and 14 late in M32. With synchronizers that never resolve late the bounds
+would be 11.98 and 15.24 words in M16 and 9.34 and 15.19 in M32. Every term
+above is taken at its worst, whatever the phase of ``clk_odu``, the calendar
+and the other ports' requests, so the figures hold at every alignment.
+
 Fire decoding
 -------------
 

@@ -285,10 +285,10 @@ Known weaknesses (not in `signoff/pending`):
   realignments in most changes; the bench does not read REALIGN after a
   change. Its time stamps are whole nanoseconds under Verilator, since
   `$realtime` is rounded before it is scaled.
-- The egress wander figures in M32 vary with the schedule's alignment (9
-  to 11 words early, 15 to 17 late over 160 alignments); the documents give
-  the least. They come from the RTL with ideal synchronizers, as do the
-  change spans, where metastability can add a cycle.
+- The egress wander figures are bounds derived from the RTL's cycle
+  counts, with every term at its worst (specification, Egress wander). No
+  formal tool checks them. The change spans come from simulation of the
+  RTL with ideal synchronizers, where metastability can add a cycle.
 - A change to M32 takes 13 cycles longer than before the repairs, since
   the sequence waits for the core to report its reset before it closes
   the Fire gate, and keeps eight cycles between the gate and the mux.
