@@ -483,7 +483,9 @@ so no superblock underruns while
    L <= 16 + k / 16 - (3 + N) c / T.
 
 The first superblock of a frame (k = 0) is the tightest, at 15.11 words in
-M16 and 14.98 in M32.
+M16 and 14.98 in M32. A superblock whose words all wait at the take before
+it is complete by D(K - 1) + (5 (N + 1) + 2) c, 27 cycles in M16 and 17 in
+M32, well inside S.
 
 Early words. ``ln_rx`` keeps a ready bit high while the queue has room for
 the words in flight, so a word presented at edge e finds its bit low only if
@@ -503,7 +505,9 @@ while
 Word r = 65 f + 61 (k = 15, s = 1) is the tightest, so the word at risk is
 the 28th of the next frame, at 11.68 words in M16 and 8.79 in M32. A word
 that follows the one before it on the next edge counts one word fewer in
-flight, which only widens the bound.
+flight, which only widens the bound. A word r that is itself late is read
+within 1 o + (6 + N) c of its transfer, far too soon to hold word r + 31
+while both stay within the figures below.
 
 The interface therefore gives 11 words early and 15 late in M16, and 8 early
 and 14 late in M32. With synchronizers that never resolve late the bounds
