@@ -310,3 +310,13 @@ Area is the instance count and the utilization of the core.
      - 0 (router, sign-off routing and drc)
      - 76,433 cells after synthesis, 91,586 routed
      - first build of the repaired RTL and the first signed-off build of the gated design; the ECO stage mended m16 (-43.0 ps routed) and the test-enable slew, and the closing m16 round took m16 from +5.8 to +12.4 ps by two threshold swaps; 64.84 mW; own checks 10 of 10 and the views pass; ``signoff run --release`` on the same database read SIGNOFF PASS (28 checks) (runs/r25_repairs.rst)
+   * - r26
+     - empty build folder, make signoff THREADS=12 DRT_THREADS=14 on a clean clone of 3fc665d (build inputs of ce33dff), in one command
+     - sign-off verdict (SIGNOFF PASS)
+     - final +27.1 / +10.6 / +341.2
+     - 0
+     - final +8.8 / +1.1 / +1.1
+     - 0
+     - 0 (router, sign-off routing and drc)
+     - 76,433 cells after synthesis, 91,586 routed
+     - the signed-off build repeated without a stop, 5 h 16 min 36 s; not bit-identical to r25 at 12 threads, and m16 and shift hold at +1.1 ps; own checks 10 of 10 (runs/r26_clean.rst)

@@ -25,7 +25,11 @@ clean clone of commit ce33dff, stopped once in its ECO stage and resumed
 with the same command on commit 643d3a9, whose build inputs are those of
 ce33dff; its sign-off step and own checks ran on 643d3a9's tree, the
 testbench included. The commits after 643d3a9 change records, documents
-and two comments in scripts, so the figures below hold for main. No release tag has
+and two comments in scripts, so the figures below hold for main. Run r26,
+one uninterrupted `make signoff` of commit 3fc665d (the same build
+inputs) from an empty build folder, read SIGNOFF PASS as well in 5 h 16
+min ([runs/r26_clean.rst](runs/r26_clean.rst)); the figures below stay
+r25's. No release tag has
 been cut for this design; release 1.0 (below) is the tagged release.
 
 main differs from release 1.0 in two ways. The per-port stores of the
@@ -298,6 +302,10 @@ Known weaknesses (not in `signoff/pending`):
 - r25 is not one uninterrupted `make signoff`: it was stopped in the ECO
   stage's full route at the end of a session and resumed with the same
   command, which began that stage again from its first round (Status).
+  Run r26 repeated the build in one command and also read SIGNOFF PASS,
+  but the flow does not repeat exactly at 12 threads, and r26 left m16
+  and shift hold at +1.1 ps against r25's +8.5 and +7.5 ps
+  ([runs/r26_clean.rst](runs/r26_clean.rst)).
   The `signoff` rule's sub-makes each check the whole chain, so any input
   changed during a run makes them rebuild stages side by side.
 - On the machine of run r18 the stages run about twice as slowly as in
