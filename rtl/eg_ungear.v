@@ -17,7 +17,7 @@ module eg_ungear (
 
     // PORT CONTEXT
     reg [3:0]    aligned;               // frame mark found
-    reg [3:0]    primed;                // queue has held 16 words
+    reg [3:0]    primed;                // 16 words have waited unread behind the mark
     reg [3:0]    full;                  // last word of the superblock read
     reg [3:0]    complete;              // last word written to the holding register
     reg [15:0]   sb_num;                // superblock k, 4 bits a port
@@ -67,8 +67,8 @@ module eg_ungear (
 
     // SORT STAGE
     // A word with a frame mark starts superblock 0 wherever it falls. Word 0
-    // of a frame without the mark drops the alignment. Either way play-out
-    // waits again for 16 queued words, which recentres the queue.
+    // of a frame without the mark drops the alignment. Either way primed falls
+    // until 16 words wait unread behind the next mark, at once if they already do.
     reg        sort_valid;
     reg [1:0]  sort_port;
     reg        sort_read;
