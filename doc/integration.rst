@@ -317,12 +317,20 @@ Line side
 ---------
 
 * The mapper must deliver each port's egress superblocks at that port's
-  client rate and do the rate adaptation against the far end. Play-out
-  starts with the transfer of a port's 21st word after its frame mark.
-  Against a schedule at the client rate through that transfer, the egress
-  queue absorbs 11 words early and 15 late in M16, and 8 early and 14 late
-  in M32, at every alignment and with one more cycle at either
-  synchronizer.
+  client rate and do the rate adaptation against the far end. After reset,
+  a mode change, a restart or a port enable, play-out starts with the
+  transfer of a port's 21st word after its first frame mark. Against a
+  schedule at the client rate through that transfer, the egress queue
+  absorbs 11 words early and 15 late in M16, and 8 early and 14 late in
+  M32, at every phase of ``clk_odu`` against the core clock and the
+  calendar and with one more cycle at either synchronizer.
+* A ``sof`` on a word other than a frame's first realigns the port to that
+  word. A frame's first word without ``sof`` drops the alignment, and the
+  port's words are discarded up to the next ``sof``, which realigns it.
+  After a realignment play-out keeps its calendar phase and starts again
+  once 16 words wait unread behind the new ``sof``, at once if they already
+  do, so no figures are given until the next reset, mode change, restart or
+  port enable.
 * On ingress the mapper must hold ``ln_tx_ready`` high in at least 166 of
   every 240 consecutive ``clk_odu`` cycles (the ports need 69.06%), with
   no run of low cycles longer than 74.

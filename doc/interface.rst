@@ -283,10 +283,16 @@ bits 8192 to 8207 in its bits 0 to 15, and zeros above. ``sof`` is set on
 word 0 only. Words of different tags may interleave freely.
 
 On ``ln_rx`` each port's words are taken from a word with ``sof`` on,
-after reset, a restart or a port enable. Earlier words of that port are
-dropped and counted. A later ``sof`` realigns the port to that word.
-Play-out then waits again for 16 queued words, and the superblocks due
-meanwhile are idle blocks counted in ``UNDERRUN``.
+after reset, a mode change, a restart or a port enable. Earlier words of
+that port are dropped and counted. From then on a frame's first word is
+due after the 65 words of the frame before it. A ``sof`` on any other word
+realigns the port to that word. A due first word without ``sof`` drops the
+alignment, and the port's words up to the next ``sof``, which realigns
+it, are discarded without a count. After a realignment play-out starts
+again once 16 words of the port wait unread in its queue behind the
+``sof``, at once if they already do when the ``sof`` is read, and it keeps
+its calendar phase. The superblocks due meanwhile are idle blocks counted
+in ``UNDERRUN``.
 
 513b superblock
 ~~~~~~~~~~~~~~~
@@ -348,30 +354,38 @@ leave.
 
 On egress the mapper delivers each port's superblocks at that port's
 client rate (one superblock per 32 core cycles a port in M16, one per 20
-in M32) and adapts the far end's rate before the line bus. After a port
-aligns to a frame mark, play-out starts once 16 words wait in its queue
-behind its first superblock, so at the client rate with the transfer of the
-port's 21st word after the mark. Against a schedule at the client rate that passes
-through that transfer, the queue absorbs 11 words early and 15 late in
-M16, and 8 early and 14 late in M32. These figures hold at every phase of
-``clk_odu`` against the core clock and the calendar, whatever the other
-ports send, and with one more cycle at either synchronizer of the queue
-(specification, Egress wander). A word sent earlier can find its
+in M32) and adapts the far end's rate before the line bus. After reset, a
+mode change, a restart or a port enable the port's queue is empty, and
+play-out starts once 16 words wait unread in it behind the port's first
+frame mark. At the client rate the port has read the five words of its
+first superblock by then, so play-out starts with the transfer of the
+port's 21st word after the mark. Against a schedule at the client rate
+that passes through that transfer, the queue absorbs 11 words early and 15
+late in M16, and 8 early and 14 late in M32. These figures hold at every
+phase of ``clk_odu`` against the core clock and the calendar, whatever the
+other ports send, and with one more cycle at either synchronizer of the
+queue (specification, Egress wander). A word sent earlier can find its
 ready bit low, and one sent later can cause an underrun. Against a
 schedule through the transfer of the port's 16th word instead, a 21st
 word taken d words after its time on it leaves d words fewer early and d
-more late. A superblock that is not complete when it is due is
-replaced by eight idle blocks and counted in ``UNDERRUN``. The late
-superblock is played at the next due slot once it is complete, so each
-underrun moves play-out one superblock later, and the queue does not
-re-centre until the port realigns, restarts or is disabled. Until
-play-out starts, an enabled port sends idle blocks, which are not counted
-in ``UNDERRUN``. A full queue
-holds its ready bit low, and each ``clk_odu`` cycle in which a port word
-waits on a low ready bit is counted in ``LNHOLD``. The cycles in which a
-change or restart holds the line side in reset (steps 2 to 4 in Mode
-change and restarts) are not counted; those of the hold before and after
-the resets are.
+more late. A superblock that is not complete when it is due is replaced
+by eight idle blocks and counted in ``UNDERRUN``. The late superblock is
+played at the next due slot once it is complete, so each underrun moves
+play-out one superblock later. Until play-out first starts, an enabled
+port sends idle blocks, which are not counted in ``UNDERRUN``.
+
+A realignment (Line frame) keeps play-out in its calendar phase, and
+whether 16 words already wait behind the new ``sof`` depends on the words
+of the old frame ahead of it, so the new frame's words have no fixed
+relation to play-out. The start and the figures above hold only from the
+first frame mark after reset, a mode change, a restart or a port enable.
+After a realignment no figures are given until the next of these.
+
+A full queue holds its ready bit low, and each ``clk_odu`` cycle in which
+a port word waits on a low ready bit is counted in ``LNHOLD``. The cycles
+in which a change or restart holds the line side in reset (steps 2 to 4 in
+Mode change and restarts) are not counted; those of the hold before and
+after the resets are.
 
 Configuration
 -------------

@@ -427,17 +427,19 @@ cycles. This figure is not the latency defined above.
 Egress wander
 -------------
 
-A port's play-out starts when its queue holds 16 unread words behind the
-five of its first superblock, so with the write of the port's 21st word
-after the frame mark. From then on the calendar takes one superblock of the
-port every S core cycles (32 in M16, 20 in M32), so superblock K is taken in
-the cycle that starts at D0 + K S. The client rate is one word per
-T = 16 S / 65 cycles (9.267 ns in M16, 4.633 ns in M32). We draw the
-schedule at this rate through the ``clk_odu`` edge e20 that takes the 21st
-word, so word w is due at n(w) = e20 + (w - 20) T, and bound how far a word
-may stray from it. Below, o is a ``clk_odu`` cycle (1.6 ns), c a core cycle
-and N the number of enabled ports (4 in M16, 2 in M32). The steps come from
-the RTL:
+After reset, a mode change, a restart or a port enable a port's queue is
+empty and its play-out has not started. Play-out starts when the queue holds
+16 unread words behind the port's first frame mark, which at the client rate
+are the words behind the five of its first superblock, so with the write of
+the port's 21st word after the mark. From then on the calendar takes one
+superblock of the port every S core cycles (32 in M16, 20 in M32), so
+superblock K is taken in the cycle that starts at D0 + K S. The client rate
+is one word per T = 16 S / 65 cycles (9.267 ns in M16, 4.633 ns in M32). We
+draw the schedule at this rate through the ``clk_odu`` edge e20 that takes
+the 21st word, so word w is due at n(w) = e20 + (w - 20) T, and bound how far
+a word may stray from it. Below, o is a ``clk_odu`` cycle (1.6 ns), c a core
+cycle and N the number of enabled ports (4 in M16, 2 in M32). The steps come
+from the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +515,17 @@ The interface therefore gives 11 words early and 15 late in M16, and 8 early
 and 14 late in M32. With synchronizers that never resolve late the bounds
 would be 11.98 and 15.24 words in M16 and 9.34 and 15.19 in M32. Every term
 above is taken at its worst, whatever the phase of ``clk_odu``, the calendar
-and the other ports' requests, so the figures hold at every alignment.
+and the other ports' requests, so the figures hold at every such phase.
+
+A realignment (interface, Line frame) clears ``primed``, which rises again
+once 16 unread words wait behind the new mark, in the next cycle if they
+already do when the mark is read. A port that has started takes only at
+the end of its current superblock, so play-out keeps its calendar phase,
+and the old frame's words that wait ahead of the mark set when the new
+frame's first superblock is taken. D0 and e20 then have no fixed
+relation, and the derivation above covers play-out only from its first
+start after reset, a mode change, a restart or a port enable. The
+interface gives no figures after a realignment.
 
 Fire decoding
 -------------

@@ -24,8 +24,10 @@ and the hand-off views written and read back
 clean clone of commit ce33dff, stopped once in its ECO stage and resumed
 with the same command on commit 643d3a9, whose build inputs are those of
 ce33dff; its sign-off step and own checks ran on 643d3a9's tree, the
-testbench included. The commits after 643d3a9 change records, documents
-and two comments in scripts, so the figures below hold for main. Run r26,
+testbench included. The commits after 643d3a9 change records, documents,
+two comments in scripts and two in the egress ungearbox RTL; `make synth`
+of that RTL writes a netlist byte-identical to r26's, so the figures below
+hold for main. Run r26,
 one uninterrupted `make signoff` of commit 3fc665d (the same build
 inputs) from an empty build folder, read SIGNOFF PASS as well in 5 h 16
 min ([runs/r26_clean.rst](runs/r26_clean.rst)); the figures below stay
@@ -291,8 +293,11 @@ Known weaknesses (not in `signoff/pending`):
   `$realtime` is rounded before it is scaled.
 - The egress wander figures are bounds derived from the RTL's cycle
   counts, with every term at its worst (specification, Egress wander). No
-  formal tool checks them. The change spans come from simulation of the
-  RTL with ideal synchronizers, where metastability can add a cycle.
+  formal tool checks them. They hold only from a port's first frame mark
+  after reset, a mode change, a restart or a port enable: a realignment
+  keeps play-out in its old calendar phase, and the interface gives no
+  figures after one. The change spans come from simulation of the RTL
+  with ideal synchronizers, where metastability can add a cycle.
 - A change to M32 takes 13 cycles longer than before the repairs, since
   the sequence waits for the core to report its reset before it closes
   the Fire gate, and keeps eight cycles between the gate and the mux.
