@@ -165,8 +165,8 @@ fail. The gate places without the timing-driven mode
 (`scripts/ci_place.tcl` wraps `flow/place.tcl`), since it judges no
 slack; the full build's placement is timing-driven. Each step's log is in
 `build/xcdr/ci-logs/`. `.ci/run` calls it. On a clean clone of commit
-f544f9d, with an empty HOME and the machine otherwise idle, it passed 5
-of 5 in 12 min 11 s.
+cee2246, with an empty HOME and the machine otherwise idle, it passed 5
+of 5 in 11 min 23 s.
 
 ## Full build and sign-off
 
